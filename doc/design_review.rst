@@ -1,0 +1,269 @@
+Carberry-SCD design review
+==========================
+
+The plan of Carberry-SCD was reviewed before design work began, by working
+concrete cases through it: areas and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the frame and register logic. A second pass followed once the
+behaviour at the ports had been written down. Each fault found is listed
+below with the fix that is now in the plan (Carberry-SCD design plan) or the
+specification (Carberry-SCD interface specification), or the reason for
+leaving it.
+
+Tests are runs of the top-level testbench, named by what they check:
+'workload' (full-rate traffic), 'peak' (peak output and queue overflow),
+'frames' (boundaries, pilots and commits), 'swap' (remaps in traffic),
+'registers' (register map and refusals), 'calendar' (alignment and a sparse
+map), 'zeros' (payload equal to the fill word), 'core_reset', 'cfg_reset' and
+'random'. All of them also check the pass-through bit-exact at two cycles and
+the request-to-data latency of each word. Gate-level bench runs are the same
+runs on the synthesized and routed netlists, started from random register
+states. Runs are the run records in ``runs/``.
+
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With subcarrier 0 requested each cycle and subcarrier 1 every other
+       cycle, ``sc_sof[0]`` rose in S+5 and ``sc_sof[1]`` in S+6, because
+       the marker went to each modulator's next request.
+     - Serious
+     - The boundary is the fixed cycle B = S+2 and the marker answers only
+       the request made in B. A subcarrier without a request in B sets the
+       sticky ``marker_missed``.
+     - Bench run 'frames': all ``sc_sof`` in one cycle with unequal request
+       rates, and ``marker_missed`` when one modulator skips B.
+   * - R2
+     - Four slots per row (128 bits a cycle) with requests each cycle and
+       pilots off passed the mapping rule, yet a frame of F words carries
+       only F-1 payload halves. The queue filled after about 524 frames and
+       then lost a word every second frame.
+     - Serious
+     - The mapping rule includes the marker, P <= R x (1 - 1/N - 1/F), and
+       the workload's map follows it.
+     - Bench run 'workload' at the rule's limit with no drop. Bench run
+       'peak' shows OVERFLOW_COUNT rising once a queue is mapped above its
+       drain rate.
+   * - R3
+     - Pilot spacing and the 128-bit pilot and marker words took several
+       register writes of about 54 ``clk`` cycles each, so a strobe inside
+       the update sent a frame with the new spacing and an old or half-new
+       word.
+     - Serious
+     - The four settings form one shadow set, armed by COMMIT and copied
+       into all builders at one boundary. Writes are refused while
+       ``commit_pending`` is set.
+     - Bench run 'frames': a strobe during a multi-word update sends the old
+       set whole, and the next frame the new set whole.
+   * - R4
+     - The peak output figure counted answered words, and an empty queue
+       answers with fill words, so the figure read 128 with no payload
+       flowing.
+     - Serious
+     - Only payload is counted. The queue is filled with the modulator idle,
+       then requested each cycle with pilots off over a window shorter than
+       the drain time, and no fill word may appear.
+     - Bench run 'peak'. A fault patch with a shallow prefetch must bring the
+       figure below 128.
+   * - R5
+     - A short ``rst_n`` pulse between slot-map writes cleared both banks
+       without ``cfg_err``, and a write refused on the ``cfg_clk`` side could
+       still execute later in ``clk``.
+     - Serious
+     - The ``clk`` side of the register handshake is reset only by
+       ``cfg_rst_n`` and alone decides ``cfg_ack`` and ``cfg_err``. Each core
+       reset sets the sticky ``core_reset_seen``.
+     - Bench runs 'core_reset' (``rst_n`` alone in mid-traffic and during
+       an access) and 'cfg_reset' (``cfg_rst_n`` alone with a request in
+       flight), each with an access in the first cycle after the reset.
+   * - R6
+     - A subcarrier holding 5 tokens lost all its slots at a swap. The tokens
+       stayed in its packer and later came out ahead of the next client's
+       data.
+     - Serious
+     - At such a swap the packer pads its partial word and writes it. The
+       ``drained`` bit shows when packer and queue are empty.
+     - Bench run 'swap': all slots of a subcarrier removed mid-word, then
+       mapped again.
+   * - R7
+     - The broadcast of 20 x 35 bits carried no enable, so unmapped tokens
+       arrived as subcarrier 0 and displaced that subcarrier's payload.
+     - Serious
+     - Each token carries an enable with its subcarrier and lane, 761 bits
+       with the valid bit.
+     - Bench run 'calendar': a map with 12 of 20 slots enabled, checked
+       token by token.
+   * - R8
+     - Eight groups with 10 um channels and two 8 um columns needed 374 um
+       against a 360 um core, and a channel mouth had to pass 266 nets
+       through 209 to 261 free M5 and M7 tracks.
+     - Serious
+     - Both queue buses run over the macros on M5 and M7, and the channels
+       keep only registers and hold buffers. The core width is the larger of
+       the 2:1 width and the macro field's width, and the halos are stated
+       (Carberry-SCD design plan, Outline).
+     - Run record of the first floorplan: field width, channel use and
+       global-route overflow.
+   * - R9
+     - The 340 um broadcast (about 130 ps) followed by a 20-entry prefix
+       count and a 20:1 mux, about 17 levels, left 0 to -150 ps of slack.
+     - Serious
+     - Each slot-map entry stores its lane, derived when the row is written,
+       so a steering slice only decodes and muxes in about 7 levels.
+     - Run record of placed timing at SS on the east-to-west broadcast
+       paths.
+   * - R10
+     - ASAP7 has no flop with a synchronous reset, so resetting all
+       registers took a gate on each D input, about 12,400 cells in the queues
+       alone, and a reset net of 27,500 loads.
+     - Serious
+     - Only control state is reset, and the specification lists what that
+       state is.
+     - Four-state reset simulation with all control outputs known after
+       reset, and gate-level bench runs.
+   * - R11
+     - The scan ports were held to 4 ns in ``func``, where the ``clk`` chains
+       run at 740.7 ps, which gave about -3.3 ns on ``scan_in`` and
+       ``scan_out``. The scan flops' SI arcs keep those paths timed.
+     - Serious
+     - In ``func`` the scan ports get 40% of their chain's clock (296 ps on
+       ``clk``) with ``scan_en`` held at 0, and 4 ns in ``shift``.
+     - Run record of the sign-off early check on the placed design, with the
+       constraints read and all endpoints constrained in both modes.
+
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - Full ignored the write buffer, so refill could stall with 256 words
+       in the SRAM and 2 more buffered.
+     - Minor
+     - Occupancy and full count the buffered words.
+     - Bench run 'peak': QUEUE_LEVEL stays at or below 256 and drops start
+       at 256.
+   * - M2
+     - Tokens before the first calendar start after a core reset, and the
+       flag of that start, were undefined.
+     - Minor
+     - Tokens are dropped until the first ``fr_cal_start``, which sets no
+       misalignment.
+     - Bench run 'core_reset'.
+   * - M3
+     - A swap that toggled the bank, and shadow writes during a pending
+       swap, left the resulting map open.
+     - Minor
+     - A SWAP write names the bank wanted active, and shadow writes are
+       refused while a swap is pending.
+     - Bench runs 'swap' and 'registers'.
+   * - M4
+     - A slot could be mapped to a subcarrier code at or above
+       ``SUBCARRIERS``.
+     - Minor
+     - Such a write is refused with ``cfg_err``.
+     - Not covered. At the default size all eight 3-bit codes are legal, so
+       the refusal exists only below 8, where the bench does not run.
+   * - M5
+     - At ``SUBCARRIERS`` = 4 the throughput figure had no defined map.
+     - Minor
+     - It is taken on the most slots the map accepts, 16 per row.
+     - Not covered, because the bench runs at the default size of 8 only.
+   * - M6
+     - The reset wording included the pass-through, whose latency is fixed
+       by its neighbours.
+     - Minor
+     - The pass-through has no reset and runs through both resets.
+     - All bench runs, and bench runs 'core_reset' and 'cfg_reset' across
+       the resets.
+   * - M7
+     - Exchanging two subcarriers' slots in a full row refuses each
+       intermediate write.
+     - Minor
+     - None in hardware, because the four-slot limit protects the steering.
+       Software frees the slots first, as the specification shows.
+     - Bench run 'registers' (the refused fifth slot).
+   * - M8
+     - The fill word could be taken for the pilot word.
+     - Minor
+     - The fill word is a separate word of the settings set. It was first
+       counted but not flagged, and R12 added the flag.
+     - Bench runs 'frames' and 'zeros'.
+   * - M9
+     - The register-port bus could change while its request crossed into
+       ``clk``.
+     - Minor
+     - The bus is registered in ``cfg_clk`` before the request crosses, and
+       its skew is bounded below one ``clk`` period.
+     - The sign-off clock-domain crossing check.
+   * - M10
+     - The early SRAM clock shrinks from about 50 ps at SS to about 31 ps at
+       FF, where hold into the macros is judged.
+     - Minor
+     - The offset is judged at FF, and each channel keeps room for one hold
+       buffer per SRAM input, 2,368 in all.
+     - Run record of the clock tree, with hold at FF into the macros.
+   * - M11
+     - The 8 um pass-through columns could not hold 528 flops with their
+       input, hold and output buffers.
+     - Minor
+     - The columns are about 12 um wide and fence only the flops, so
+       buffers can spill into the band corners.
+     - Run record of the first floorplan.
+
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - Fill words could not be told from payload at the subcarrier ports, so
+       payload equal to the fill word was lost.
+     - Serious
+     - The ``sc_fill`` output, one bit per 32-bit token, marks fill words
+       and the padding tokens of a word written at a swap.
+     - Bench run 'zeros': all-zero payload with an all-zero fill word comes
+       out complete.
+   * - R13
+     - A modulator that first requested between strobes got a private frame
+       start.
+     - Serious
+     - A marker without a request in B is discarded. That subcarrier gets
+       fill words until the next boundary at which it requests, so
+       ``sc_sof`` rises only in B+3.
+     - Bench run 'frames': a modulator that starts between strobes and one
+       that skips B.
+   * - R14
+     - Pilot positions relative to the marker were not defined.
+     - Serious
+     - The marker is word 0 and restarts the count, and pilots are words N,
+       2N and so on. Each answered word counts, fill words too, and a newly
+       committed set applies from its marker.
+     - Bench run 'frames': a frame length that is not a multiple of N, and a
+       strobe at a pilot position.
