@@ -701,8 +701,9 @@ SWAP (0x0002). A write takes bit 0 as the bank wanted active. A read returns
 ``active_bank`` in bit 0 and ``swap_pending`` in bit 1.
 
 COMMIT (0x0003). A write with bit 0 set arms the commit, and a write with
-bit 0 clear is accepted and does nothing. A read returns ``commit_pending``
-in bit 0.
+bit 0 clear is accepted and does nothing. While ``commit_pending`` is set,
+every COMMIT write is refused, whatever its bit 0. A read returns
+``commit_pending`` in bit 0.
 
 PILOT_SPACING (0x0004). Bits 15:0 hold the shadow pilot spacing N, where 0
 means no pilots. Reset 0.
