@@ -1,0 +1,719 @@
+// Runs of scd_tb, one task each
+
+// Full-rate workload
+task automatic test_workload();
+  int plan [SLOTS];
+  settings_t settings = random_settings(7);
+  longint start;
+  longint length = 4000;
+  real figure;
+
+  full_map(plan);
+  load_map(1, plan);
+  request_all(REQUEST_ALWAYS);
+  start_frames(613);
+  start_traffic(100);
+  swap_to(1);
+  commit_settings(settings);
+  wait_settled();
+  wait_cycles(700);
+
+  start = cycle + 2;
+  model.set_window(start, start + length);
+  while (cycle < start)
+    @(negedge clk);
+  $display("FIGURE workload_window_start_ns %0.1f", $realtime);
+  wait_cycles(int'(length));
+  $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+  wait_cycles(1500);
+  drain();
+  wait_cycles(100);
+  for (int s = 0; s < SUBCARRIERS; s++)
+    read_subcarrier(s);
+
+  if (model.main().tokens_out_window != model.main().tokens_in_window)
+    fail($sformatf("%0d of %0d window tokens came out", model.main().tokens_out_window, model.main().tokens_in_window));
+  figure = 32.0 * real'(model.main().tokens_out_window) / real'(length);
+  $display("FIGURE in_bits_per_cycle %0.1f", figure);
+  $display("longest wait of a ready word: %0d cycles", model.main().longest_wait);
+endtask
+
+// Peak output of one subcarrier, then its overflow and fill counters
+task automatic test_peak();
+  int plan [SLOTS];
+  settings_t settings = random_settings(0);
+  int target = 3;
+  longint strobe;
+  longint boundary;
+  longint window = 400;
+  real figure;
+  int dropped;
+
+  start_frames(150);
+  commit_settings(settings);
+  strobe_period = 0;
+
+  for (int i = 0; i < SLOTS; i++)
+    plan[i] = -1;
+  for (int r = 0; r < ROWS; r++) begin
+    int placed = 0;
+    while (placed < 4) begin
+      int t = stimulus.below(TOKENS);
+      if (plan[TOKENS * r + t] < 0) begin
+        plan[TOKENS * r + t] = target;
+        placed++;
+      end
+    end
+  end
+  load_map(1, plan);
+  cfg_write(ADDR_SWAP, 32'h1);
+  start_traffic(100);
+  while (model.main().queue_words(target) < 240)
+    @(negedge clk);
+  valid_percent = 0;
+  wait_cycles(100);
+  cfg_read_expect(ADDR_SWAP, 32'h1);
+  cfg_read_expect(queue_level_addr(target), 32'(model.main().queue_level(target)));
+
+  // Marker, then one request every cycle
+  strobe = cycle + 4;
+  boundary = strobe + BOUNDARY_DELAY;
+  strobe_cycles.push_back(strobe);
+  model.set_peak_window(boundary + 1, boundary + 1 + window);
+  request_mode[target] = REQUEST_ALWAYS;
+  while (cycle < boundary + window + 8)
+    @(negedge clk);
+  figure = 128.0 * real'(model.main().peak_payload) / real'(window);
+  $display("FIGURE out_peak_bits_per_cycle %0.1f", figure);
+  if (model.main().peak_fill != 0)
+    fail($sformatf("%0d fill words inside the peak window", model.main().peak_fill));
+
+  // Fill words after the queue runs dry
+  drain();
+  wait_cycles(50);
+  request_mode[target] = REQUEST_OFF;
+  wait_cycles(80);
+  read_subcarrier(target);
+  cfg_write(fill_count_addr(target), 32'h0);
+  cfg_read_expect(fill_count_addr(target), 0);
+
+  // Overflow with the modulator idle
+  start_traffic(100);
+  while (model.main().overflow_count[target] < 25)
+    @(negedge clk);
+  valid_percent = 0;
+  dropped = model.main().overflow_count[target];
+  wait_cycles(100);
+  cfg_read_expect(queue_level_addr(target), QUEUE_WORDS);
+  cfg_read_expect(overflow_count_addr(target), 32'(dropped));
+  cfg_read_expect(sc_status_addr(target), 32'h4, 32'h6);
+  request_mode[target] = REQUEST_ALWAYS;
+  drain();
+  wait_cycles(100);
+  read_subcarrier(target);
+  cfg_write(overflow_count_addr(target), 32'h0);
+  cfg_read_expect(overflow_count_addr(target), 0);
+  cfg_read_expect(sc_status_addr(target), 32'h6, 32'h6);
+endtask
+
+// Frame strobe, markers and pilots with unequal request rates
+task automatic test_frames();
+  int plan [SLOTS];
+  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  settings_t first = random_settings(5);
+  settings_t second = random_settings(6);
+  int gaps [$] = '{37, 45, 40, 23, 1, 64, 40, 52};
+  int counts [SUBCARRIERS] = '{3, 1, 1, 1, 3, 1, 1, 3};
+  longint at;
+  logic [31:0] rdata;
+
+  weighted_map(plan, counts);
+  load_map(1, plan);
+  start_traffic(60);
+  request_all(REQUEST_ALWAYS);
+  start_frames(97);
+  commit_settings(first);
+  swap_to(1);
+  strobe_period = 0;
+
+  request_mode[1] = REQUEST_PERIODIC;
+  request_period[1] = 2;
+  request_mode[2] = REQUEST_RANDOM;
+  request_percent[2] = 60;
+  request_mode[3] = REQUEST_PERIODIC;
+  request_period[3] = 3;
+  request_mode[5] = REQUEST_RANDOM;
+  request_percent[5] = 30;
+  request_mode[6] = REQUEST_OFF;
+
+  // Strobes at gaps that are and are not multiples of the spacing
+  at = cycle + 20;
+  foreach (gaps[i]) begin
+    at += gaps[i];
+    strobe_cycles.push_back(at);
+  end
+  while (cycle < strobe_cycles[2] - 10)
+    @(negedge clk);
+  skip_next_boundary[7] = 1;
+  while (cycle < strobe_cycles[3] - 12)
+    @(negedge clk);
+  request_mode[6] = REQUEST_ALWAYS;
+  while (cycle < at + 20)
+    @(negedge clk);
+  cfg_read_expect(ADDR_FRAME_CYCLES, 32'(gaps[gaps.size() - 1]));
+  cfg_read_expect(sc_status_addr(6), 32'h5, 32'h5);
+  cfg_write(sc_status_addr(6), 32'h1);
+  cfg_read_expect(sc_status_addr(6), 32'h4, 32'h5);
+
+  // Skipped boundary, then fill words until the next one
+  skip_next_boundary[7] = 1;
+  strobe_in(6);
+  wait_cycles(60);
+  cfg_read_expect(sc_status_addr(7), 32'h1, 32'h5);
+  cfg_write(sc_status_addr(7), 32'h1);
+  cfg_read_expect(sc_status_addr(7), 32'h0, 32'h5);
+  strobe_in(6);
+  wait_cycles(40);
+  cfg_read_expect(sc_status_addr(7), 32'h4, 32'h5);
+
+  // Settings written across strobes, then committed across strobes
+  start_frames(41);
+  write_settings(second);
+  cfg_read_expect(ADDR_ACTIVE_SPACING, 32'(first.spacing));
+  cfg_write(ADDR_COMMIT, 32'h1);
+  wait_cycles(200);
+  cfg_read_expect(ADDR_COMMIT, 32'h0);
+  cfg_read_expect(ADDR_ACTIVE_SPACING, 32'(second.spacing));
+  cfg_read_expect(ADDR_FRAME_CYCLES, 32'd41);
+  start_frames(0);
+  strobe_period = 0;
+  wait_cycles(100);
+  drain();
+  read_status_all();
+endtask
+
+// Slot-map swaps in traffic, and a subcarrier removed mid-word and mapped again
+task automatic test_swap();
+  int first [SLOTS];
+  int second [SLOTS];
+  int third [SLOTS];
+  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  int target = 5;
+  settings_t settings = random_settings(9);
+  int tries = 0;
+
+  partial_map(first, 12, all);
+  load_map(1, first);
+  request_all(REQUEST_ALWAYS);
+  start_frames(300);
+  start_traffic(100);
+  commit_settings(settings);
+  swap_to(1);
+  wait_cycles(400);
+
+  // Remove every slot of the target until a swap catches a partial word
+  do begin
+    int previous = model.main().pads_sent;
+    second = first;
+    for (int i = 0; i < SLOTS; i++)
+      if (second[i] == target)
+        second[i] = -1;
+    load_map(0, second);
+    swap_to(0);
+    wait_settled();
+    wait_cycles(200);
+    cfg_read_expect(sc_status_addr(target), 32'h2, 32'h2);
+    cfg_read_expect(queue_level_addr(target), 0);
+    if (model.main().pads_sent > previous)
+      break;
+    load_map(1, first);
+    swap_to(1);
+    wait_cycles(100 + stimulus.below(50));
+    tries++;
+  end while (tries < 4);
+  if (model.main().pads_sent == 0)
+    fail("no swap caught a partial word");
+
+  // Map the target again on other slots
+  partial_map(third, 14, all);
+  load_map(1, third);
+  swap_to(1);
+  wait_cycles(400);
+
+  // A swap naming the active bank changes nothing
+  swap_to(1);
+  wait_cycles(200);
+  drain();
+  read_status_all();
+endtask
+
+// Register map, reset values and refusals
+task automatic test_registers();
+  int plan [SLOTS];
+  logic [31:0] rdata;
+  logic [15:0] unmapped [$] = '{16'h0007, 16'h000F, 16'h001C, 16'h00FF, 16'h0104, 16'h010F,
+                               16'h0174, 16'h0180, 16'h10A0, 16'h10FF, 16'h11A0, 16'h1200, 16'h2000, 16'hFFFF};
+  logic [15:0] read_only [$] = '{ADDR_ID, ADDR_FRAME_CYCLES, ADDR_ACTIVE_SPACING, 16'h0103, 16'h0173};
+
+  // Reset values
+  cfg_read_expect(ADDR_ID, ID_VALUE);
+  cfg_read_expect(ADDR_STATUS, 32'h1);
+  cfg_read_expect(ADDR_SWAP, 32'h0);
+  cfg_read_expect(ADDR_COMMIT, 32'h0);
+  cfg_read_expect(ADDR_PILOT_SPACING, 32'h0);
+  cfg_read_expect(ADDR_FRAME_CYCLES, 32'h0);
+  cfg_read_expect(ADDR_ACTIVE_SPACING, 32'h0);
+  for (int k = 0; k < 12; k++)
+    cfg_read_expect(ADDR_PILOT_WORD + 16'(k), 32'h0);
+  for (int s = 0; s < SUBCARRIERS; s++) begin
+    cfg_read_expect(sc_status_addr(s), 32'h2);
+    cfg_read_expect(overflow_count_addr(s), 32'h0);
+    cfg_read_expect(fill_count_addr(s), 32'h0);
+    cfg_read_expect(queue_level_addr(s), 32'h0);
+  end
+  cfg_read_expect(map_addr(0, 0), 32'h0);
+  cfg_read_expect(map_addr(1, 159), 32'h0);
+
+  // Unmapped and read-only addresses
+  foreach (unmapped[i]) begin
+    cfg_read(unmapped[i], rdata, 1);
+    if (rdata !== 32'h0)
+      fail($sformatf("unmapped read %h returned %h", unmapped[i], rdata));
+    cfg_write(unmapped[i], 32'hFFFF_FFFF, 1);
+  end
+  foreach (read_only[i])
+    cfg_write(read_only[i], 32'h0000_0155, 1);
+  cfg_read_expect(ADDR_ID, ID_VALUE);
+
+  // Status write-one-to-clear
+  cfg_write(ADDR_STATUS, 32'hFFFF_FFFE);
+  cfg_read_expect(ADDR_STATUS, 32'h1);
+  cfg_write(ADDR_STATUS, 32'h1);
+  cfg_read_expect(ADDR_STATUS, 32'h0);
+
+  // Shadow settings read back, unused bits read 0
+  cfg_write(ADDR_PILOT_SPACING, 32'hABCD_1234);
+  cfg_read_expect(ADDR_PILOT_SPACING, 32'h0000_1234);
+  for (int k = 0; k < 12; k++)
+    cfg_write(ADDR_PILOT_WORD + 16'(k), 32'h1111_1111 * (k + 1));
+  for (int k = 0; k < 12; k++)
+    cfg_read_expect(ADDR_PILOT_WORD + 16'(k), 32'h1111_1111 * (k + 1));
+
+  // Slot map: active bank, row limit, unused bits, lanes
+  map_write(0, 5, 1, 1);
+  for (int i = 20; i < 24; i++)
+    map_write(1, i, 2);
+  map_write(1, 30, 2, 1);
+  map_write(1, 20, 2);
+  map_write(1, 30, 3);
+  map_write(1, 31, 2, 1);
+  map_write(1, 21, -1);
+  map_write(1, 31, 2);
+  map_write(1, 39, 2, 1);
+  cfg_write(map_addr(1, 40), 32'h0000_010F);
+  bench_map[1][40] = 7;
+  cfg_write(map_addr(1, 41), 32'h0000_0035);
+  cfg_write(map_addr(1, 42), 32'hFFFF_FF31);
+  bench_map[1][42] = 1;
+  for (int i = 20; i < 44; i++)
+    cfg_read(map_addr(1, i), rdata);
+  cfg_read_expect(map_addr(1, 40), 32'h0000_0107);
+  cfg_read_expect(map_addr(1, 41), 32'h0);
+  cfg_read_expect(map_addr(1, 42), 32'h0000_0101);
+  cfg_read_expect(map_addr(1, 31), 32'h0000_0132);
+
+  // Swap pending: shadow writes and a second swap refused
+  valid_percent = 0;
+  cfg_write(ADDR_SWAP, 32'h1);
+  cfg_read_expect(ADDR_SWAP, 32'h2);
+  cfg_read_expect(ADDR_STATUS, 32'h4);
+  cfg_write(ADDR_SWAP, 32'h0, 1);
+  cfg_write(ADDR_SWAP, 32'h1, 1);
+  map_write(1, 60, 4, 1);
+  map_write(0, 60, 4, 1);
+  start_traffic(100);
+  wait_cycles(100);
+  cfg_read_expect(ADDR_SWAP, 32'h1);
+  cfg_read_expect(ADDR_STATUS, 32'h8);
+  map_write(1, 61, 4, 1);
+  map_write(0, 61, 4);
+  cfg_read_expect(map_addr(0, 61), 32'h0000_0104);
+
+  // Commit pending: the builder set refuses writes
+  cfg_write(ADDR_COMMIT, 32'h1);
+  cfg_read_expect(ADDR_COMMIT, 32'h1);
+  cfg_read_expect(ADDR_STATUS, 32'h18);
+  cfg_write(ADDR_COMMIT, 32'h1, 1);
+  cfg_write(ADDR_COMMIT, 32'h0, -1);
+  cfg_write(ADDR_PILOT_SPACING, 32'h3, 1);
+  cfg_write(ADDR_PILOT_WORD, 32'h3, 1);
+  cfg_write(ADDR_MARKER_WORD + 16'h3, 32'h3, 1);
+  cfg_write(ADDR_FILL_WORD + 16'h2, 32'h3, 1);
+  cfg_read_expect(ADDR_ACTIVE_SPACING, 32'h0);
+  cfg_read_expect(ADDR_PILOT_SPACING, 32'h1234);
+  strobe_in(3);
+  wait_cycles(20);
+  cfg_read_expect(ADDR_COMMIT, 32'h0);
+  cfg_read_expect(ADDR_ACTIVE_SPACING, 32'h1234);
+  cfg_write(ADDR_PILOT_SPACING, 32'h3);
+  cfg_read_expect(ADDR_PILOT_SPACING, 32'h3);
+
+  // Counters: a write of any value clears
+  request_mode[0] = REQUEST_PERIODIC;
+  request_period[0] = 3;
+  wait_cycles(90);
+  request_mode[0] = REQUEST_OFF;
+  wait_cycles(20);
+  cfg_read_expect(fill_count_addr(0), 32'd30, 32'h0);
+  cfg_read(fill_count_addr(0), rdata);
+  if (rdata < 29 || rdata > 31)
+    fail($sformatf("FILL_COUNT(0) reads %0d after 30 requests out of frame", rdata));
+  cfg_write(fill_count_addr(0), 32'hFFFF_FFFF);
+  cfg_read_expect(fill_count_addr(0), 32'h0);
+  cfg_read_expect(sc_status_addr(0), 32'h1, 32'h1);
+  cfg_write(sc_status_addr(0), 32'h1);
+  cfg_read_expect(sc_status_addr(0), 32'h0, 32'h1);
+  read_status_all();
+endtask
+
+// Calendar alignment and a map with 12 of 20 slots
+task automatic test_calendar();
+  int plan [SLOTS];
+  int other [SLOTS];
+  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  settings_t settings = random_settings(0);
+  logic [31:0] rdata;
+
+  partial_map(plan, 12, all);
+  load_map(1, plan);
+  request_all(REQUEST_RANDOM, 85);
+  start_frames(400);
+  start_traffic(70);
+  commit_settings(settings);
+  swap_to(1);
+  wait_cycles(200);
+  cfg_read_expect(ADDR_STATUS, 32'h0, 32'h2);
+
+  // Wrap without a flag from the framer
+  flag_at_wrap = 0;
+  wait_cycles(500);
+  flag_at_wrap = 1;
+  cfg_read_expect(ADDR_STATUS, 32'h0, 32'h2);
+
+  // Misaligned flag, then realignment. Moving the framer k positions ahead puts its
+  // next flag at block position 8 - k.
+  repeat (3) begin
+    wait_cycles(30 + stimulus.below(40));
+    frame_position = (frame_position + 1 + stimulus.below(ROWS - 1)) % ROWS;
+    wait_cycles(30);
+    cfg_read_expect(ADDR_STATUS, 32'h2, 32'h2);
+    cfg_write(ADDR_STATUS, 32'h2);
+    cfg_read_expect(ADDR_STATUS, 32'h0, 32'h2);
+  end
+
+  // Swap that lands on a flag, a realigning one unless the calendar stopped at 0
+  partial_map(other, 12, all);
+  load_map(0, other);
+  valid_percent = 0;
+  wait_cycles(4);
+  $display("swap waits at calendar position %0d", frame_position);
+  cfg_write(ADDR_SWAP, 32'h0);
+  misalign_next = 1;
+  start_traffic(70);
+  wait_cycles(100);
+  cfg_read_expect(ADDR_SWAP, 32'h0);
+  cfg_read(ADDR_STATUS, rdata);
+  cfg_write(ADDR_STATUS, 32'h2);
+
+  // Framer three positions ahead of the block
+  frame_position = (frame_position + 3) % ROWS;
+  wait_cycles(50);
+  cfg_read_expect(ADDR_STATUS, 32'h2, 32'h2);
+  wait_cycles(300);
+  drain();
+  read_status_all();
+endtask
+
+// Payload equal to the fill word
+task automatic test_zeros();
+  int plan [SLOTS];
+  int empty [SLOTS];
+  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  settings_t settings = random_settings(4);
+
+  settings.fill = '0;
+  zero_tokens = 1;
+  partial_map(plan, 16, all);
+  load_map(1, plan);
+  request_all(REQUEST_RANDOM, 80);
+  start_frames(200);
+  commit_settings(settings);
+
+  // Zero tokens cannot tell apart the calendars at which a swap may land, so this swap
+  // is made while the framer is idle.
+  model.set_window(cycle + 10, 64'h7FFF_FFFF_FFFF);
+  cfg_write(ADDR_SWAP, 32'h1);
+  start_traffic(100);
+  wait_cycles(1500);
+
+  // An empty map pads every partial word, so every token must come out
+  for (int i = 0; i < SLOTS; i++)
+    empty[i] = -1;
+  load_map(0, empty);
+  swap_to(0);
+  drain();
+  wait_cycles(100);
+  if (model.main().tokens_out_window != model.main().tokens_in_window)
+    fail($sformatf("%0d of %0d zero tokens came out", model.main().tokens_out_window, model.main().tokens_in_window));
+  $display("zero tokens in %0d, out %0d, padded words %0d", model.main().tokens_in_window,
+           model.main().tokens_out_window, model.main().pads_sent);
+  read_status_all();
+endtask
+
+// Twelve slots a row in the shadow bank, then frames and traffic
+task automatic configure_traffic(int spacing);
+  int plan [SLOTS];
+  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  settings_t settings = random_settings(spacing);
+  int bank;
+  logic [31:0] rdata;
+
+  cfg_read(ADDR_SWAP, rdata);
+  bank = rdata[0] ? 0 : 1;
+  partial_map(plan, 12, all);
+  load_map(bank, plan);
+  request_all(REQUEST_ALWAYS);
+  start_frames(250);
+  start_traffic(100);
+  commit_settings(settings);
+  swap_to(bank);
+endtask
+
+// Core reset alone
+task automatic test_core_reset();
+  logic [31:0] rdata;
+  bit err;
+  longint first;
+
+  configure_traffic(6);
+  wait_cycles(300);
+
+  // Reset in mid-traffic, with a request, a calendar start and a read in the first cycle
+  // after it. The same in the last cycle of reset must be ignored, or the flag of the first
+  // cycle would count as a misalignment.
+  strobe_period = 0;
+  wait_cycles(10);
+  first = cycle + 2 + 12 + 2;
+  force_request_cycle = first;
+  force_valid_cycle = first;
+  early_request_cycle = first - 1;
+  early_valid_cycle = first - 1;
+  background_done = 0;
+  fork
+    begin
+      reset_core(12);
+      background_done = 1;
+    end
+  join_none
+  wait_cycles(6);
+  valid_percent = 0;
+  request_all(REQUEST_OFF);
+  wait_background();
+  while (cycle < first)
+    @(negedge clk);
+  cfg_read_expect(ADDR_STATUS, 32'h1);
+  wait_cycles(2);
+  valid_percent = 100;
+  wait_cycles(2);
+  misalign_next = 1;
+  wait_cycles(10);
+  cfg_read_expect(ADDR_STATUS, 32'h3);
+  cfg_write(ADDR_STATUS, 32'h3);
+  cfg_read_expect(ADDR_SWAP, 32'h0);
+  cfg_read_expect(map_addr(1, 0), 32'h0);
+  for (int s = 0; s < SUBCARRIERS; s++)
+    cfg_read_expect(fill_count_addr(s), 32'h1);
+  clear_bench_map();
+
+  // Reset during a pending access: the clear of core_reset_seen must not happen
+  configure_traffic(3);
+  wait_cycles(200);
+  strobe_period = 0;
+  wait_cycles(10);
+  background_done = 0;
+  fork
+    begin
+      cfg_write(ADDR_STATUS, 32'h1, 1);
+      background_done = 1;
+    end
+  join_none
+  while (!cfg_outstanding)
+    @(negedge clk);
+  reset_core(150);
+  wait_background();
+  cfg_read_expect(ADDR_STATUS, 32'h1);
+  clear_bench_map();
+
+  // Reads during reset are refused. No valid cycle follows this reset until the next block.
+  valid_percent = 0;
+  background_done = 0;
+  fork
+    begin
+      reset_core(200);
+      background_done = 1;
+    end
+  join_none
+  wait_cycles(8);
+  cfg_read(ADDR_ID, rdata, 1);
+  wait_background();
+  cfg_read_expect(ADDR_ID, ID_VALUE);
+
+  // Tokens ahead of the first calendar flag after reset are dropped
+  valid_percent = 0;
+  begin
+    int plan [SLOTS];
+    int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    partial_map(plan, 12, all);
+    load_map(1, plan);
+  end
+  cfg_write(ADDR_SWAP, 32'h1);
+  request_all(REQUEST_ALWAYS);
+  start_frames(180);
+  frame_position = 3;
+  start_traffic(100);
+  wait_cycles(200);
+  cfg_read_expect(ADDR_STATUS, 32'h9);
+  cfg_write(ADDR_STATUS, 32'h1);
+  cfg_read_expect(ADDR_STATUS, 32'h8);
+  wait_cycles(300);
+
+  // Reset again: core_reset_seen returns
+  strobe_period = 0;
+  wait_cycles(10);
+  reset_core(40);
+  cfg_read_expect(ADDR_STATUS, 32'h1);
+  clear_bench_map();
+  configure_traffic(4);
+  wait_cycles(300);
+  drain();
+  read_status_all();
+endtask
+
+// Register-port reset alone
+task automatic test_cfg_reset();
+  logic [31:0] rdata;
+  logic [31:0] previous;
+  int delays [$] = '{1, 2, 3, 4, 6};
+  int applied = 0;
+  int answered = 0;
+
+  configure_traffic(5);
+  wait_cycles(300);
+
+  // Idle reset, then a read presented in the first cycle after it
+  reset_cfg(3);
+  cfg_read_expect(ADDR_SWAP, 32'h1);
+  for (int i = 0; i < 20; i++)
+    if (bench_map[1][i] >= 0)
+      cfg_read(map_addr(1, i), rdata);
+
+  // Reset with a write in flight, which completes whole or not at all
+  foreach (delays[i]) begin
+    logic [31:0] value = 32'(100 + i);
+    cfg_read(ADDR_PILOT_SPACING, previous);
+    cfg_post(1'b1, ADDR_PILOT_SPACING, value, 0);
+    while (!cfg_outstanding)
+      @(negedge cfg_clk);
+    repeat (delays[i]) @(negedge cfg_clk);
+    reset_cfg(3);
+    while (cfg_completed < cfg_issued)
+      @(negedge cfg_clk);
+    if (!cfg_last_aborted)
+      answered++;
+    wait_cycles(4);
+    cfg_read_unchecked(ADDR_PILOT_SPACING, rdata);
+    if (rdata == value) begin
+      model.apply_write(ADDR_PILOT_SPACING, value);
+      applied++;
+    end else if (rdata != previous) begin
+      fail($sformatf("PILOT_SPACING reads %h after a reset in flight, expected %h or %h", rdata, previous, value));
+    end
+  end
+  $display("writes in flight at a register-port reset: %0d, completed %0d, answered %0d", delays.size(), applied, answered);
+
+  // Reset with a read in flight
+  cfg_post(1'b0, ADDR_ID, 32'h0, 0);
+  while (!cfg_outstanding)
+    @(negedge cfg_clk);
+  repeat (2) @(negedge cfg_clk);
+  reset_cfg(2);
+  while (cfg_completed < cfg_issued)
+    @(negedge cfg_clk);
+  cfg_read_expect(ADDR_ID, ID_VALUE);
+
+  wait_cycles(200);
+  drain();
+  read_status_all();
+endtask
+
+// Random mix of maps, swaps, commits, frames and requests
+task automatic test_random();
+  int plan [SLOTS];
+  int empty [SLOTS];
+  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  logic [31:0] rdata;
+  int bank = 1;
+
+  for (int s = 0; s < SUBCARRIERS; s++) begin
+    request_mode[s] = REQUEST_RANDOM;
+    request_percent[s] = 80 + stimulus.below(21);
+  end
+  start_frames(100 + stimulus.below(600));
+  start_traffic(60 + stimulus.below(41));
+  model.set_window(cycle + 10, 64'h7FFF_FFFF_FFFF);
+  repeat (4) begin
+    int spacing = stimulus.below(10);
+    int counts [SUBCARRIERS];
+    foreach (counts[s])
+      counts[s] = stimulus.below(3);
+    weighted_map(plan, counts, 1);
+    load_map(bank, plan);
+    swap_to(bank);
+    bank = 1 - bank;
+    commit_settings(random_settings(spacing < 3 ? 0 : spacing));
+    if (stimulus.percent(50))
+      skip_next_boundary[stimulus.below(SUBCARRIERS)] = 1;
+    if (stimulus.percent(30))
+      misalign_next = 1;
+    wait_cycles(300 + stimulus.below(500));
+    cfg_read(sc_status_addr(stimulus.below(SUBCARRIERS)), rdata);
+    cfg_read(fill_count_addr(stimulus.below(SUBCARRIERS)), rdata);
+    cfg_read(ADDR_STATUS, rdata);
+  end
+  for (int i = 0; i < SLOTS; i++)
+    empty[i] = -1;
+  load_map(bank, empty);
+  swap_to(bank);
+  request_all(REQUEST_ALWAYS);
+  drain();
+  wait_cycles(100);
+  if (model.main().tokens_out_window != model.main().tokens_in_window)
+    fail($sformatf("%0d of %0d tokens came out", model.main().tokens_out_window, model.main().tokens_in_window));
+  read_status_all();
+endtask
+
+task automatic run_test(string name);
+  case (name)
+    "workload": test_workload();
+    "peak": test_peak();
+    "frames": test_frames();
+    "swap": test_swap();
+    "registers": test_registers();
+    "calendar": test_calendar();
+    "zeros": test_zeros();
+    "core_reset": test_core_reset();
+    "cfg_reset": test_cfg_reset();
+    "random": test_random();
+    default: fail($sformatf("unknown run %s", name));
+  endcase
+endtask
