@@ -1,0 +1,117 @@
+# Carberry-SCD: synthesis, layout, equivalence and sign-off of scd_top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+DESIGN  := scd_top
+THREADS := 8
+
+# Trial size for synthesis alone. Left empty, synthesis keeps the RTL's
+# default, which the testbench and sign-off use.
+SUBCARRIERS :=
+
+RESULTS := build/$(DESIGN)
+LOGS    := $(RESULTS)/logs
+HASHES  := $(RESULTS)/hashes
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NETLIST      := $(RESULTS)/1_synth.v
+SDC_FUNC     := constraints/func.sdc
+SDC_SHIFT    := constraints/shift.sdc
+HOOKS        := tools/hooks
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Slow corner, three threshold flavours, then the SRAM macro
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIBERTY_SLOW := $(foreach vt,L R SL,\
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+	$(LIB_DIR)/fakeram_256x64.lib
+
+export DESIGN THREADS SUBCARRIERS RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIFT HOOKS RTL_FILES LIBERTY_SLOW
+
+include tools/make.mk
+
+.PHONY: all synth floorplan place cts route finish picture ci early equiv signoff clean FORCE
+FORCE:
+
+all: finish
+
+# A stage's hash file is rewritten only when the content of its inputs or
+# settings changes, so a new date alone never redoes a stage.
+refresh_hash = mkdir -p $(HASHES); \
+	{ echo '$(strip $(2))'; sha256sum $(3); } | sha256sum > $(1).new; \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# Synthesis
+synth: $(NETLIST)
+
+$(HASHES)/synth: FORCE
+	@$(call refresh_hash,$@,$(TOOL_VERSIONS) $(SUBCARRIERS) $(RTL_FILES) $(LIBERTY_SLOW),$(RTL_FILES) $(SYNTHESIS_INPUTS) $(SDC_FUNC))
+
+$(NETLIST): $(HASHES)/synth
+	@mkdir -p $(LOGS)
+	$(run_synthesis)
+
+# Layout stages
+# Every script under flow/ counts as an input of every stage, as do the
+# constraints and the hooks. Each stage reads the previous checkpoint and
+# writes its own .odb, .def and .v.
+LAYOUT_INPUTS = $(wildcard flow/*.tcl) $(wildcard $(HOOKS)/*) $(SDC_FUNC) $(SDC_SHIFT)
+
+define layout_stage
+$(1): $(RESULTS)/$(2).odb
+
+$(HASHES)/$(1): $(3) FORCE
+	@$$(call refresh_hash,$$@,$$(TOOL_VERSIONS),$$(LAYOUT_INPUTS) $(3))
+
+$(RESULTS)/$(2).odb: $(HASHES)/$(1)
+	@mkdir -p $(LOGS)
+	$$(call run_layout,flow/$(1).tcl,$(2))
+endef
+
+$(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST)))
+$(eval $(call layout_stage,place,3_place,$(RESULTS)/2_floorplan.odb))
+$(eval $(call layout_stage,cts,4_cts,$(RESULTS)/3_place.odb))
+$(eval $(call layout_stage,route,5_route,$(RESULTS)/4_cts.odb))
+$(eval $(call layout_stage,finish,6_final,$(RESULTS)/5_route.odb))
+
+# How far the flow goes: the last stage that has a script
+CHECKPOINTS := floorplan:2_floorplan place:3_place cts:4_cts route:5_route finish:6_final
+REACHED := $(foreach pair,$(CHECKPOINTS),$(if $(wildcard flow/$(firstword $(subst :, ,$(pair))).tcl),$(pair)))
+LAST_STAGE := $(or $(firstword $(subst :, ,$(lastword $(REACHED)))),synth)
+# The floorplan's netlist has open scan inputs until the chains are stitched
+# in placement, so equivalence takes the synthesized netlist up to then.
+PROVABLE := $(filter-out floorplan:%,$(REACHED))
+LAST_NETLIST := $(if $(PROVABLE),$(RESULTS)/$(lastword $(subst :, ,$(lastword $(PROVABLE)))).v,$(NETLIST))
+EARLY_INPUT := $(if $(filter place:%,$(REACHED)),$(RESULTS)/3_place.def,$(if $(REACHED),$(RESULTS)/2_floorplan.def,$(NETLIST)))
+
+# Picture of the placed layout, drawn by OpenROAD from the DEF
+picture: place
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log
+
+# Checks
+CI_CHECKS := lock,design,bench
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+	$(MAKE) $(LAST_STAGE)
+	$(MAKE) early
+	$(MAKE) equiv
+
+early: $(LAST_STAGE)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+
+equiv: $(LAST_STAGE)
+	$(call run_equivalence,$(LAST_NETLIST),$(RESULTS)/equiv)
+
+signoff: finish
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(RESULTS) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early

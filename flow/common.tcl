@@ -1,0 +1,68 @@
+# Libraries, design, constraints and wire values for every layout stage
+
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS)
+file mkdir $results/reports
+
+# Corner views: the slow corner alone, or as set by a stage before this file
+# is sourced (slow for setup, fast for hold once the clock tree is built).
+# The macro has a typical view only, which serves both.
+if {![info exists corners]} {
+  set corners {slow}
+}
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set kit_corner [dict get {slow SS fast FF} $corner]
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+  }
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x64.lib
+}
+
+# Design: the netlist at the floorplan, the previous checkpoint after it
+if {[info exists checkpoint]} {
+  read_db $checkpoint
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+}
+set block [ord::get_db_block]
+
+# The floorplan times nothing, and its scan swap would leave an SDC read
+# before it pointing at instances that are gone.
+if {[info exists checkpoint]} {
+  read_sdc $::env(SDC_FUNC)
+}
+
+# Wire values
+source $platform/setRC.tcl
+
+# Clock trunks are estimated on M5, which has under half the resistance of
+# the platform's clock figure.
+set_wire_rc -clock -layer M5
+
+# Cells that repair must not choose, as in synthesis
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*}
+
+# M8 and M9 carry power only, and M1 is left to the cells' own pins. A new
+# floorplan sets the layers once its tracks exist.
+set signal_layers M2-M7
+set clock_layers M5-M7
+if {[info exists checkpoint]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}

@@ -1,0 +1,32 @@
+# Placement with scan chains stitched by location
+
+set checkpoint $::env(RESULTS)/2_floorplan.odb
+source flow/common.tcl
+
+set placement_density 0.60
+
+# The steering muxes are AO332 cells with eight inputs each. The slices of
+# subcarriers 0 to 4 all settle near the middle of the broadcast, where
+# their pins asked for more M4 and M6 tracks than the area has. A free site
+# on either side of each such cell spreads that demand.
+set_placement_padding -masters {AO332x*} -left 1 -right 1
+
+# First placement, for the order of the chains
+global_placement -density $placement_density
+source flow/scan_stitch.tcl
+
+# Timing-driven placement of the stitched netlist
+global_placement -timing_driven -routability_driven -incremental -density $placement_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v
+
+source flow/place_reports.tcl
