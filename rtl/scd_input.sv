@@ -6,7 +6,7 @@
 // the calendar start flag of the current cycle is left in front of the entry multiplexers.
 
 module scd_input #(
-  parameter int SUBCARRIERS = 8
+  parameter int SUBCARRIERS = 7
 ) (
   input  logic                      clk,
   input  logic                      reset,

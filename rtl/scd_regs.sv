@@ -5,7 +5,7 @@
 // one to apply the four-slot limit and one to rewrite every lane as the slot's rank in its subcarrier.
 
 module scd_regs #(
-  parameter int SUBCARRIERS = 8
+  parameter int SUBCARRIERS = 7
 ) (
   input  logic                     clk,
   input  logic                     core_reset,

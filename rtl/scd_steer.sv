@@ -1,7 +1,7 @@
 // Steering slice of one subcarrier: picks its tokens of the broadcast into lanes 0 to 3
 
 module scd_steer #(
-  parameter int SUBCARRIERS = 8,
+  parameter int SUBCARRIERS = 7,
   parameter int INDEX = 0
 ) (
   input  logic                      clk,

@@ -1,6 +1,6 @@
 // Frame strobe tree: pin, centre and one leaf register per builder
 module scd_strobe #(
-  parameter int SUBCARRIERS = 8
+  parameter int SUBCARRIERS = 7
 ) (
   input  logic                   clk,
   input  logic                   reset,

@@ -1,6 +1,6 @@
 // Carberry-SCD subcarrier frame distributor, flat top level
 module scd_top #(
-  parameter int SUBCARRIERS = 8
+  parameter int SUBCARRIERS = 7
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
