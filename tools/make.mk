@@ -13,3 +13,6 @@ run_layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(LOGS)/$
 
 # Equivalence of a netlist with the RTL
 run_equivalence = tools/eqcheck/run.sh $(1) $(2)
+
+# Simulator of the project's own checks: {files} is a file list, {top} the bench
+export SIMULATE := poppy sim -nospecify --threads 4 -f {files} --top {top}
