@@ -37,7 +37,8 @@ export DESIGN THREADS SUBCARRIERS RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIF
 
 include tools/make.mk
 
-.PHONY: all synth floorplan place cts route finish picture ci early equiv signoff clean FORCE
+.PHONY: all synth floorplan place cts route finish picture ci early equiv signoff clean FORCE \
+	check_floorplan scan_sim reset_sim test_checks
 FORCE:
 
 all: finish
@@ -112,6 +113,23 @@ equiv: $(LAST_STAGE)
 
 signoff: finish
 	signoff run signoff/$(DESIGN).toml
+
+# Project checks on the placed design
+CHAIN_REPORT := $(RESULTS)/reports/3_place_scan_chains.txt
+
+check_floorplan: place
+	python3 scripts/check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
+
+scan_sim: place
+	python3 scripts/scan_shift_sim.py $(RESULTS)/3_place.v $(RESULTS)/3_place.def --work $(RESULTS)/checks/scan_shift
+
+reset_sim:
+	python3 scripts/reset_sim.py --work $(RESULTS)/checks/reset_x
+
+# Each project check must fail on a damaged copy
+test_checks: place
+	python3 scripts/test_check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
+	python3 scripts/test_simulations.py $(RESULTS)/3_place.v $(RESULTS)/3_place.def $(CHAIN_REPORT)
 
 clean:
 	rm -rf $(RESULTS) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early
