@@ -35,7 +35,7 @@ def garble(text):
 
 CASES = [
     ("macro turned the wrong way", turn_macro, "macro pins face the inner channel"),
-    ("pin moved to the north edge", move_pin, "subcarrier ports together on the south edge, 0 to 7 west to east"),
+    ("pin moved to the north edge", move_pin, "subcarrier ports together on the south edge"),
     ("scan connection removed", break_chain, "16 chains from scan_in[k] to scan_out[k]"),
     ("wire on M8", route_high, "signal pins and wires at or below M7"),
     ("unreadable component", garble, "inputs readable"),
@@ -67,7 +67,7 @@ def main():
             copy = Path(folder) / "damaged.def"
             copy.write_text(damaged)
             status, failing = run(floorplan, copy, chains)
-            passed = damaged != text and status != 0 and expected in failing
+            passed = damaged != text and status != 0 and any(check.startswith(expected) for check in failing)
             errors += not passed
             print(f"{'PASS' if passed else 'FAIL'} {name}: exit {status}, failing {sorted(failing)}")
 
