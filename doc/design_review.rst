@@ -8,7 +8,8 @@ hazards of the frame and register logic. A second pass followed once the
 behaviour at the ports had been written down. Each fault found is listed
 below with the fix that is now in the plan (Carberry-SCD design plan) or the
 specification (Carberry-SCD interface specification), or the reason for
-leaving it.
+leaving it. The review worked at the plan's size of 8 subcarriers. The
+block is built at 7, and figures added since are at 7.
 
 Tests are runs of the top-level testbench, named by what they check:
 'workload' (full-rate traffic), 'peak' (peak output and queue overflow),
@@ -51,9 +52,10 @@ Serious findings
      - Serious
      - The mapping rule includes the marker, P <= R x (1 - 1/N - 1/F), and
        the workload's map follows it.
-     - Bench run 'workload' at the rule's limit with no drop. Bench run
-       'peak' shows OVERFLOW_COUNT rising once a queue is mapped above its
-       drain rate.
+     - Bench run 'workload' with all 20 slots of every row mapped under the
+       rule and no drop. Bench run 'peak' maps one subcarrier at four slots
+       a row, above the rule, and shows OVERFLOW_COUNT rising while its
+       modulator is idle.
    * - R3
      - Pilot spacing and the 128-bit pilot and marker words took several
        register writes of about 54 ``clk`` cycles each, so a strobe inside
@@ -99,8 +101,9 @@ Serious findings
      - The broadcast of 20 x 35 bits carried no enable, so unmapped tokens
        arrived as subcarrier 0 and displaced that subcarrier's payload.
      - Serious
-     - Each token carries an enable with its subcarrier and lane, 761 bits
-       with the valid bit.
+     - Each token carries an enable with its subcarrier and lane. The RTL
+       sends the enable, the subcarrier and the valid bit as one owner bit
+       per subcarrier, 828 bits in all at ``SUBCARRIERS`` = 7.
      - Bench run 'calendar': a map with 12 of 20 slots enabled, checked
        token by token.
    * - R8
@@ -112,16 +115,17 @@ Serious findings
        keep only registers and hold buffers. The core width is the larger of
        the 2:1 width and the macro field's width, and the halos are stated
        (Carberry-SCD design plan, Outline).
-     - Run record of the first floorplan: field width, channel use and
-       global-route overflow.
+     - Run record "Placement", at ``SUBCARRIERS`` = 7: a 334.54 um field in
+       a 337.39 um core. Channel use and global-route overflow: routing run
+       records.
    * - R9
      - The 340 um broadcast (about 130 ps) followed by a 20-entry prefix
        count and a 20:1 mux, about 17 levels, left 0 to -150 ps of slack.
      - Serious
      - Each slot-map entry stores its lane, derived when the row is written,
        so a steering slice only decodes and muxes in about 7 levels.
-     - Run record of placed timing at SS on the east-to-west broadcast
-       paths.
+     - Run record "Placement": placed timing at SS on the east-to-west
+       broadcast paths (+55 ps with ideal clocks at ``SUBCARRIERS`` = 7).
    * - R10
      - ASAP7 has no flop with a synchronous reset, so resetting all
        registers took a gate on each D input, about 12,400 cells in the queues
@@ -180,13 +184,14 @@ Minor findings
        ``SUBCARRIERS``.
      - Minor
      - Such a write is refused with ``cfg_err``.
-     - Not covered. At the default size all eight 3-bit codes are legal, so
-       the refusal exists only below 8, where the bench does not run.
+     - Bench run 'registers': at the built size of 7, a MAP write of code 7
+       with the enable set gets ``cfg_err``, and one with the enable clear
+       is accepted and reads back 0.
    * - M5
      - At ``SUBCARRIERS`` = 4 the throughput figure had no defined map.
      - Minor
      - It is taken on the most slots the map accepts, 16 per row.
-     - Not covered, because the bench runs at the default size of 8 only.
+     - Not covered, because the bench runs at the built size of 7 only.
    * - M6
      - The reset wording included the pass-through, whose latency is fixed
        by its neighbours.
@@ -219,15 +224,27 @@ Minor findings
        FF, where hold into the macros is judged.
      - Minor
      - The offset is judged at FF, and each channel keeps room for one hold
-       buffer per SRAM input, 2,368 in all.
+       buffer per SRAM input, 2,072 at 28 macros.
      - Run record of the clock tree, with hold at FF into the macros.
    * - M11
      - The 8 um pass-through columns could not hold 528 flops with their
        input, hold and output buffers.
      - Minor
-     - The columns are about 12 um wide and fence only the flops, so
-       buffers can spill into the band corners.
-     - Run record of the first floorplan.
+     - The columns are about 12 um wide and fence only the flops, with the
+       inverters of stage 2 in the west column, so buffers can spill into
+       the band corners.
+     - Run record "Placement", with both 12 um fences at
+       ``SUBCARRIERS`` = 7.
+   * - M12
+     - The fix of M5 breaks the mapping rule of R2. At ``SUBCARRIERS`` = 4,
+       16 slots a row give each subcarrier all 32 of its calendar slots,
+       128 bits a cycle, more than a modulator requesting every cycle can
+       take once the marker takes its word, so every queue fills and drops.
+     - Minor
+     - At 4 the figure is taken with 31 slots per subcarrier, 496 bits a
+       cycle, the most that the rule lets in for good (run record "First
+       synthesis and the number of subcarriers").
+     - Not covered, because the bench runs at the built size of 7 only.
 
 
 Second review

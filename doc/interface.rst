@@ -8,9 +8,12 @@ are queued in SRAM, and each subcarrier modulator pulls framed 128-bit words
 on request. A 528-bit receive-direction bus also crosses the block in two
 register stages and is independent of everything else.
 
-The number of subcarriers is the parameter ``SUBCARRIERS`` (default 8, legal
-4 to 8). Below, s is a subcarrier index, t a token index within a cycle and
-j a token index within a 128-bit word.
+The number of subcarriers is the parameter ``SUBCARRIERS``, legal from 4 to
+8, and this specification holds for every value in that range. This
+implementation is built at ``SUBCARRIERS`` = 7, the default of the RTL, so
+it has subcarriers 0 to 6, and the examples below use 7 where a number of
+subcarriers appears. Below, s is a subcarrier index, t a token index within
+a cycle and j a token index within a 128-bit word.
 
 
 Ports
@@ -485,9 +488,13 @@ to 0, 2 and 3 with slot 22 in lane 1.
 A MAP write is accepted only when it names the shadow bank and no swap is
 pending. A write with the enable set is also refused if its subcarrier is at
 or above ``SUBCARRIERS``, or if its row already holds four enabled slots of
-that subcarrier other than the slot being written. An accepted write stores
+that subcarrier other than the slot being written. A write with the enable
+clear is accepted whatever its subcarrier code. An accepted write stores
 the enable and subcarrier (the subcarrier as 0 when the enable is clear) and
 rederives the lanes of that row. The lane bits of a MAP write are ignored.
+At ``SUBCARRIERS`` = 7, for example, writing 0x107 to a shadow slot (enable,
+subcarrier 7) is refused, while writing 0x007 is accepted and disables the
+slot, which then reads 0.
 
 Because of the four-slot limit, moving slots between two subcarriers in one
 row can need the slots to be freed first. With slots 0 to 3 of row 0 on
@@ -654,8 +661,9 @@ the counter).
 
 All other addresses are unmapped, including the per-subcarrier registers of
 s at or above ``SUBCARRIERS`` and MAP addresses with i above 159. For
-example, FILL_COUNT(3) is at 0x0132 and MAP(1, 45) at 0x112D. The ID reads
-0x5CD1_0008 at the default size.
+example, FILL_COUNT(3) is at 0x0132 and MAP(1, 45) at 0x112D, while
+SC_STATUS(7) at 0x0170 is unmapped at ``SUBCARRIERS`` = 7. The ID reads
+0x5CD1_0007 at that size.
 
 The reset values below are those after a core reset. A register-port reset
 alone changes no register.
@@ -799,11 +807,12 @@ slots in the calendar and a framer that is valid in all cycles gets P = 4m.
 A subcarrier mapped above the rule fills its queue and eventually drops
 words.
 
-For example, with all 20 slots of each row mapped and spread evenly, each of
-eight subcarriers has 20 slots, so P = 80. With a request each cycle,
-N = 8 and strobes 100 cycles apart, the limit is 128 x (1 - 1/8 - 1/100),
-about 110.7 bits per cycle, so up to 27 slots per subcarrier fit. At
-``SUBCARRIERS`` = 4 the four-slot limit allows at most 16 slots per row.
+For example, with all 20 slots of each row mapped and spread evenly over
+seven subcarriers, six of them have 23 slots and one has 22, so P is 92 or
+88. With a request each cycle, N = 8 and strobes 100 cycles apart, the limit
+is 128 x (1 - 1/8 - 1/100), about 110.7 bits per cycle, so up to 27 slots
+per subcarrier fit. At ``SUBCARRIERS`` = 4 the four-slot limit allows at most
+16 slots per row.
 
 
 Throughput
@@ -898,13 +907,16 @@ Register accesses across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``clk`` side of the register port is reset only by ``cfg_rst_n``, and it
-alone decides the answer. With A and E the ``clk`` edges of a core reset, an
-access that the port takes after edge A and answers before edge E gets
-``cfg_err`` and changes nothing. An access taken after edge E executes
-normally. One that straddles
-A or E may end either way, and if it gets ``cfg_err`` it changed nothing. A
-write that was answered without ``cfg_err`` can still be cleared by a core
-reset that follows, and ``core_reset_seen`` tells software to reprogram.
+alone decides the answer. An access gets ``cfg_err`` and changes nothing if
+the core is in reset in any ``clk`` cycle from the one in which the ``clk``
+side takes it up to the one in which it completes there. Otherwise it
+executes normally. The ports do not show those cycles, so with A and E the
+``clk`` edges of a core reset, an access that the port takes after edge A
+and answers before edge E gets ``cfg_err``, and an access taken after edge E
+executes normally. One that straddles A or E may end either way, and if it
+gets ``cfg_err`` it changed nothing. A write that was answered without
+``cfg_err`` can still be cleared by a core reset that follows, and
+``core_reset_seen`` tells software to reprogram.
 
 At a register-port reset both sides of the port return to idle, and a
 request in flight gets no ``cfg_ack``. A write that the

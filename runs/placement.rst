@@ -45,7 +45,7 @@ Figure                                  SUBCARRIERS = 7
 Core                                    337.392 x 168.480 um
 Die                                     341.712 x 172.800 um
 Utilization at the floorplan            61.9%
-Cells placed (taps included)            89,196
+Cells placed (no taps, macros)          89,196
 Cell area                               16,523 um2
 Utilization placed                      63.7%
 SLVT share                              4.7%

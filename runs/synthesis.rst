@@ -112,6 +112,24 @@ much. The pad-flag read and the pilot compare could each be moved a stage
 earlier, and the input stage and the register port have deep logic in one
 cycle. The reset fan-out gets a buffer tree in placement.
 
+Synthesis after the front-half timing changes
+---------------------------------------------
+
+The input stage, steering slices and register port changed after the first
+synthesis (a one-hot subcarrier in the broadcast, clock gates per slot-map
+entry, a registered map read). The same script then gave:
+
+===============  ========  ========
+``SUBCARRIERS``  Cells     Flops
+===============  ========  ========
+8                89,325    32,378
+7                77,903    29,008
+===============  ========  ========
+
+7 is still the nearer to 82,000 (4,097 below, against 7,325 above at 8), so
+the decision stands. The placed design of the run records comes from this
+netlist at 7.
+
 What was not checked
 --------------------
 

@@ -1,0 +1,344 @@
+Carberry-SCD integration guide
+==============================
+
+Carberry-SCD (``scd_top``) is the transmit digital-subcarrier frame
+distributor of the 1.6T coherent DSP, one block per wavelength. It takes the
+framer's twenty 32-bit slot tokens a cycle on its north edge, sorts them to
+its subcarriers through a double-buffered slot map, queues each
+subcarrier's payload in four SRAM macros and answers each modulator's
+request on the south edge with a framed 128-bit word three cycles later. A
+528-bit receive-direction bus from the FEC decoder (east) to the deframer
+(west) crosses the block in exactly two register stages. The block is one
+flat level in ASAP7 at 1.35 GHz, built with ``SUBCARRIERS`` = 7, so it has
+seven subcarrier ports and 28 SRAM macros. Its ports and registers are
+specified in the Carberry-SCD interface specification, and its floorplan and
+budgets are derived in the Carberry-SCD design plan.
+
+
+Hand-off views
+--------------
+
+Everything is built by make from a clean checkout into ``build/scd_top/``.
+The flow has been run through placement. The clock tree, routing and
+finishing stages have not run yet, and no make target writes the abstract,
+timing or parasitic views yet, so most of the hand-off set does not exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 18 34
+
+   * - View
+     - File
+     - Make target
+     - State
+   * - GDS
+     - ``6_final.gds``
+     - ``make finish``
+     - Not built. Waits for routing.
+   * - LEF abstract
+     -
+     - none yet
+     - Not built. Waits for routing and a view step.
+   * - Liberty, per corner (SS and FF)
+     -
+     - none yet
+     - Not built. Waits for routing and a view step.
+   * - Sign-off netlist
+     - ``6_final.v``
+     - ``make finish``
+     - Not built. The latest netlist is ``3_place.v`` from ``make place``,
+       with the scan chains stitched.
+   * - SPEF
+     -
+     - none yet
+     - Not built. Waits for routing.
+   * - SDC, ``func`` and ``shift``
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - in the repository
+     - The block's own constraints. A chip-level copy with the port budgets
+       as plain delays is not written yet.
+   * - Pin order
+     - ``3_place.def``
+     - ``make place``
+     - Exists in the placed DEF (pins, layers and places). No separate list
+       yet.
+   * - Bus plan
+     - Carberry-SCD design plan, Routing and bus plan
+     -
+     - Planned only. Measured figures need the routed database.
+
+The Makefile has these targets today: ``synth``, ``floorplan``, ``place``,
+``cts``, ``route``, ``finish`` (the default, ``all``), ``picture``,
+``equiv``, ``early``, ``ci``, ``signoff`` and ``clean``. Each layout stage
+writes its own ``.odb``, ``.def`` and ``.v``, numbered 2 to 6 from the
+floorplan to the final stage, and ``make equiv`` proves the last netlist
+equal to the RTL.
+
+The kit has no layout for the SRAM macro (``fakeram_256x64``), only its LEF
+and a typical-only Liberty view. The 28 macro cells in the GDS will therefore
+be empty, and their layout must come from wherever the chip takes its SRAM.
+
+
+Outline and pins
+----------------
+
+The die is 341.712 x 172.800 um, with the core 2.16 um inside it on every
+side (run record "Placement", section "Placement at SUBCARRIERS = 7", in
+``runs/placement.rst``). The long side runs east-west. The block has 2,765
+signal pins, placed by ``flow/pins.tcl`` in the order of the data flow.
+Coordinates below are on the die, from its south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 8 72
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order and place
+   * - North
+     - M5
+     - 645
+     - ``fr_data[0]`` to ``fr_data[319]`` west to east, then ``fr_valid``,
+       ``fr_cal_start``, ``clk``, ``frame_strobe`` and ``rst_n`` at the
+       centre (x about 170 um), then ``fr_data[320]`` to ``fr_data[639]``.
+       Spread evenly from x = 3.2 to 338.6 um.
+   * - South
+     - M5
+     - 945
+     - Subcarriers 0 to 6 west to east, each under its own queue group
+       (subcarrier s from x = 17.6 + 44.01 s to 60.1 + 44.01 s um). Within
+       a group, west to east: ``sc_req[s]``, ``sc_valid[s]``, ``sc_sof[s]``,
+       ``sc_fill[4s]`` to ``sc_fill[4s+3]``, then ``sc_data[128s]`` to
+       ``sc_data[128s+127]``.
+   * - East
+     - M4
+     - 528
+     - ``rx_in_data[0]`` to ``rx_in_data[511]``, then ``rx_in_side[0]`` to
+       ``rx_in_side[15]``, south to north over y = 32.4 to 120.5 um.
+   * - West
+     - M4
+     - 528
+     - ``rx_out_data`` and ``rx_out_side`` in the same order and at the same
+       heights as ``rx_in`` on the east edge.
+   * - West, north end
+     - M4
+     - 119
+     - North to south over y = 169.5 to 122.7 um: ``cfg_clk``,
+       ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``,
+       ``cfg_ack``, ``cfg_err``, ``cfg_rdata``, ``scan_en``, ``scan_in``,
+       ``scan_out``, each bus with bit 0 first.
+
+Signals are routed on M2 to M7 inside the block, and M1 holds only the
+cells' own pins. M8 and M9 carry the block's power grid, so chip wires can
+cross the block only on M8 and M9, between its straps.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Pin
+     - ``func``
+     - What the chip provides
+   * - ``clk``
+     - 740.7 ps
+     - The clock of the framer, the modulators, the FEC decoder and the
+       deframer. All port budgets count from its mean arrival at the block's
+       registers, so the chip must balance it against the neighbours'
+       registers. The block's insertion delay is known only once its clock
+       tree is built.
+   * - ``cfg_clk``
+     - 8 ns
+     - The register-port master's clock, asynchronous to ``clk``. The block
+       crosses every access internally.
+   * - ``rst_n``
+     - async
+     - Core reset, active low.
+   * - ``cfg_rst_n``
+     - async
+     - Register-port reset, active low.
+
+In ``shift`` both clocks run at 10 ns. The budgets assume 22 ps of setup and
+8 ps of hold uncertainty on every clock.
+
+Both resets may be asserted and released at any time, because each passes
+through a two-flop synchronizer inside the block (``rst_n`` into ``clk``,
+``cfg_rst_n`` into ``cfg_clk`` and separately into ``clk``), so the chip
+needs no reset synchronizer of its own. The reset logic behind the
+synchronizers is synchronous, so the clocks must run while a reset is held.
+We ask for each reset to stay low for at least two cycles of its own clock
+and for both to be applied at power-up. The constraints hold the path from
+each reset pin to its synchronizers within one ``clk`` period, so the reset
+net should arrive at the pin without a long unbuffered run.
+
+A core reset alone leaves the register port working (it refuses accesses
+while the core is in reset), and a register-port reset alone leaves the
+traffic and configuration untouched. The pass-through runs through both.
+The Carberry-SCD interface specification, section Resets, gives the
+cycle-exact behaviour.
+
+
+Port budgets
+------------
+
+These are the specification's limits. Each maximum delay is the part of the
+clock period that the neighbour uses outside the block, counted from the
+mean clock arrival at the block's registers. The minimum delays are 0 on
+every port. Every input is assumed driven by ``BUFx4_ASAP7_75t_L`` and every
+output loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``fr_data``, ``fr_valid``, ``fr_cal_start``, ``frame_strobe``
+     - 296 ps
+     -
+   * - ``sc_req``
+     - 296 ps
+     -
+   * - ``sc_valid``, ``sc_sof``, ``sc_fill``, ``sc_data``
+     -
+     - 333 ps
+   * - ``rx_in_data``, ``rx_in_side``
+     - 407 ps
+     -
+   * - ``rx_out_data``, ``rx_out_side``
+     -
+     - 370 ps
+   * - ``cfg_*`` (on ``cfg_clk``)
+     - 3.2 ns
+     - 3.2 ns
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]`` (on ``clk``)
+     - 296 ps
+     - 296 ps
+   * - ``scan_in[15]``, ``scan_out[15]`` (on ``cfg_clk``)
+     - 3.2 ns
+     - 3.2 ns
+   * - Every port in ``shift``
+     - 4 ns
+     - 4 ns
+
+The data latencies at the boundary are fixed: a request is answered exactly
+three ``clk`` cycles later (the specification allows six), and the
+pass-through takes exactly two.
+
+
+Pass-through bus
+----------------
+
+``rx_out_data`` and ``rx_out_side`` in cycle c+2 equal ``rx_in_data`` and
+``rx_in_side`` in cycle c, in every cycle of ``func``, through either reset
+and in any configuration. The two stages have no reset and no enable, so the
+outputs are undefined until two cycles after the inputs are first driven. In
+``shift`` the stage flops are part of the scan chains.
+
+Stage 1 sits in a fenced column 12 um wide at the east edge (x = 327.6 to
+339.6 um) and stage 2 in a like column at the west edge (x = 2.2 to
+14.2 um), both at the height of the macro field and of the bus pins. Between
+them each bit crosses about 325 um of macro field through four locked
+``BUFx4_ASAP7_75t_R`` repeaters, one in the inner channel of every second
+queue group (groups 6, 4, 2 and 0), about 88 um apart. The bus is planned on
+M6 over the macros. In the placement at 7 the worst stage-to-stage path had
++92 ps of setup slack with ideal clocks.
+
+Because both edges keep bit 0 at the south end and the same pitch, the FEC
+decoder and the deframer can face the block with their bus pins in the same
+order and at the same heights, and the bus then runs straight through.
+
+
+Power
+-----
+
+The supply pins are the block's M9 straps, which run north-south over the
+full core height, 1.6 um wide. There are 16 VSS straps at x = 12.96 + 21.6 k
+um and 15 VDD straps at x = 23.76 + 21.6 k um (k from 0). The chip grid
+connects to these straps. Below them the block has its own M8 straps and a
+grid down to the M1 and M2 rails, with M5 straps over every macro for the
+macros' M4 supply pins.
+
+The static IR drop inside the block must stay within 3% of the supply per
+rail, 18.9 mV at 0.63 V, measured from its M9 pins. That 3% is the block's
+own share. The drop of the chip grid down to the M9 pins adds to it, so the
+chip level budgets its share of the total separately. For IR analysis each
+macro draws 3.0 mW at full access rate (an estimate), 84 mW for the 28
+macros. The standard-cell power and the block's drop have not been analysed
+yet.
+
+
+Scan
+----
+
+Every flop is a scan flop, and the clock gates pass the clock whenever
+``scan_en`` is high. There are two modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+     - Use
+   * - ``func``
+     - 0
+     - ``clk`` 740.7 ps, ``cfg_clk`` 8 ns
+     - Normal operation
+   * - ``shift``
+     - 1
+     - both 10 ns
+     - Loading and unloading the chains
+
+There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops (placement at 7)
+   * - 0 to 14
+     - ``clk``
+     - 1,927 or 1,928 each
+   * - 15
+     - ``cfg_clk``
+     - 90
+
+At 100 MHz a full load takes about 19.3 us. The chains are stitched by
+location after the first global placement, so their order changes with each
+placement, and the placement writes it to
+``build/scd_top/reports/3_place_scan_chains.txt``. Each flop takes its scan
+input from the inverted output of the flop before it, so the data inverts at
+every stage of a chain. The RTL ties ``scan_out`` low, so only netlists from
+placement on can shift. No capture mode is constrained and no test patterns
+exist.
+
+
+Open items
+----------
+
+These items affect integration and are not closed:
+
+* Clock tree, routing and hold repair have not run. The insertion delay, the
+  port timing with real clocks, the final cell count and the whole view set
+  (GDS, LEF, Liberty, sign-off netlist, SPEF, chip-level SDC, pin list) will
+  follow from them.
+* The block is not signed off.
+* The block has seven subcarrier ports. A wavelength that needs eight
+  modulators needs the block rebuilt with ``SUBCARRIERS`` = 8, about 93,000
+  cells in synthesis against the specification's estimate of 82,000.
+* The SRAM macro has no layout in the kit and only a typical timing view, so
+  every figure on a path into or out of a macro is an estimate.
+* The static IR drop and the block's power are not yet analysed, and the
+  macro power of 3.0 mW is an estimate.
+* The bus plan gives planned layers and stations only. Its measured figures
+  need the routed database.
+* The block's constraints count port budgets from the mean clock arrival
+  through a procedure that the sign-off installation provides. The
+  chip-level SDC must carry the same budgets as plain delays.
