@@ -818,8 +818,12 @@ per subcarrier fit. At ``SUBCARRIERS`` = 4 the four-slot limit allows at most
 Throughput
 ----------
 
-The block takes 640 bits per cycle from the framer (512 at ``SUBCARRIERS`` =
-4) and gives each subcarrier up to 128 bits per cycle. The testbench reports
+The block takes 640 bits per cycle from the framer and gives each
+subcarrier up to 128 bits per cycle. At ``SUBCARRIERS`` = 4 the map holds
+at most 16 slots a row (512 bits), but a subcarrier with all 32 of its
+calendar slots would bring 128 bits a cycle, more than the mapping rule
+allows once the marker takes its word, so 31 slots each (496 bits a cycle)
+is the most that can be mapped for good there. The testbench reports
 two figures, counting payload as tokens with their ``sc_fill`` bit clear in
 payload halves, and not markers, pilots or padding.
 
