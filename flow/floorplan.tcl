@@ -45,6 +45,12 @@ foreach inst [$block getInsts] {
 # Macro field across the core
 set fence_width 12.0
 set halo 2.0
+
+# The two macros of a column stand apart by two M4 pitches. Abutted, the
+# lowest pin of the upper macro (rd_out[0], 0.06 um above its edge) could
+# only be reached 0.048 um from the lower macro's obstruction, where the
+# wide-metal rule asks for 0.072 um.
+set stack_gap 0.096
 set channel 9.0
 set group_gap 1.5
 
@@ -53,7 +59,7 @@ set site 0.054
 set east_offset [expr {ceil(($macro_width + $channel) / $site) * $site}]
 set group_pitch [expr {ceil(($east_offset + $macro_width + $group_gap) / $site) * $site}]
 set field_width [expr {2 * ($fence_width + $halo) + ($subcarriers - 1) * $group_pitch + $east_offset + $macro_width}]
-set field_height [expr {2 * $macro_height + 2 * $halo}]
+set field_height [expr {2 * $macro_height + $stack_gap + 2 * $halo}]
 
 # Outline: 62 % of the core for cells and macros, 2:1 unless the field is
 # wider. The width goes in steps of 0.432 um, a common multiple of the site

@@ -12,7 +12,7 @@ set field_y1 [expr {$field_y0 + $field_height}]
 # Macro pins sit 0.06 um above each 0.288 um step of their edge, so a lower
 # edge on the 0.048 um grid puts every pin on an M4 track.
 set south_y [expr {ceil(($field_y0 + $halo) / 0.048) * 0.048}]
-set north_y [expr {$south_y + $macro_height}]
+set north_y [expr {$south_y + $macro_height + $stack_gap}]
 
 set channels {}
 for {set subcarrier 0} {$subcarrier < $subcarriers} {incr subcarrier} {

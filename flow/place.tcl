@@ -16,7 +16,7 @@ global_placement -density $placement_density
 source flow/scan_stitch.tcl
 
 # Timing-driven placement of the stitched netlist
-global_placement -timing_driven -routability_driven -incremental -density $placement_density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -incremental -density $placement_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

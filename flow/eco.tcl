@@ -1,0 +1,122 @@
+# Timing ECO on the routed database (5_route, or the stage that ECO_FROM names)
+
+set corners {slow fast}
+set ::clock_tree_built 1
+set from 5_route
+if {[info exists ::env(ECO_FROM)]} {
+  set from $::env(ECO_FROM)
+}
+set checkpoint $::env(RESULTS)/$from.odb
+source flow/common.tcl
+source flow/stage_reports.tcl
+source flow/hooks.tcl
+set reports $results/reports
+
+remove_fillers
+
+# Parasitics of the routed wires at both corners, from sign-off's SS.spef
+# and FF.spef when ECO_PARASITICS names their folder, else extracted here
+if {[info exists ::env(ECO_PARASITICS)]} {
+  read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+  read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/5_eco_before.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/5_eco_before.spef
+  }
+}
+write_stage_summary 5_eco_before
+
+# With sign-off's own parasitics a hold margin of 1 ps is enough. Our own
+# extraction reads hold a few ps better than sign-off does, so it keeps the
+# 4 ps of the main flow.
+set hold_margin [expr {[info exists ::env(ECO_PARASITICS)] ? 1 : 4}]
+
+# Cells and connections as they stand before the repair
+proc connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set wiring [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set wiring [$net getName] [connections $net]
+  }
+}
+
+# Repair
+# Unchanged cells are locked around the legalization, so that only new and
+# resized cells move.
+global_route -start_incremental
+
+# The scan_en tree is repaired with its case analysis lifted, as after the
+# clock tree.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+set hold_options {}
+source_hook eco_repair
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed, or that reach a new or resized cell, lose their
+# wires and are routed again. The incremental session may have taken some
+# wires off already.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set changed [expr {![dict exists $wiring [$net getName]] || [dict get $wiring [$net getName]] ne [connections $net]}]
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[[$iterm getInst] getMaster] getName]} {
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, $touched nets routed again"
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+global_connect
+
+write_db $results/5_eco.odb
+write_def $results/5_eco.def
+write_verilog $results/5_eco.v
+
+# Timing after the ECO
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/5_eco.spef
+}
+write_stage_summary 5_eco
