@@ -38,7 +38,7 @@ export DESIGN THREADS SUBCARRIERS RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIF
 include tools/make.mk
 
 .PHONY: all synth floorplan place cts route finish picture ci early equiv signoff clean FORCE \
-	check_floorplan scan_sim reset_sim test_checks
+	check_floorplan scan_sim reset_sim test_checks gates
 FORCE:
 
 all: finish
@@ -89,7 +89,9 @@ LAST_STAGE := $(or $(firstword $(subst :, ,$(lastword $(REACHED)))),synth)
 # The floorplan's netlist has open scan inputs until the chains are stitched
 # in placement, so equivalence takes the synthesized netlist up to then.
 PROVABLE := $(filter-out floorplan:%,$(REACHED))
-LAST_NETLIST := $(if $(PROVABLE),$(RESULTS)/$(lastword $(subst :, ,$(lastword $(PROVABLE)))).v,$(NETLIST))
+EQUIV_STAGE ?= $(or $(firstword $(subst :, ,$(lastword $(PROVABLE)))),synth)
+EQUIV_NETLIST := $(or $(addprefix $(RESULTS)/,$(addsuffix .v,$(word 2,$(subst :, ,$(filter $(EQUIV_STAGE):%,$(PROVABLE)))))),$(NETLIST))
+EARLY_STAGE := $(if $(filter place:%,$(REACHED)),place,$(if $(REACHED),floorplan,synth))
 EARLY_INPUT := $(if $(filter place:%,$(REACHED)),$(RESULTS)/3_place.def,$(if $(REACHED),$(RESULTS)/2_floorplan.def,$(NETLIST)))
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
@@ -97,19 +99,33 @@ picture: place
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log
 
 # Checks
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
+
+# CI runs the flow through detailed routing; the GDS is left to make finish.
+CI_STAGE := $(if $(filter route:%,$(REACHED)),route,$(LAST_STAGE))
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
-	$(MAKE) $(LAST_STAGE)
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/signoff/ci
+	$(MAKE) $(CI_STAGE)
+	$(MAKE) gates
 	$(MAKE) early
-	$(MAKE) equiv
+	$(MAKE) equiv EQUIV_STAGE=$(CI_STAGE)
+	$(MAKE) check_floorplan scan_sim reset_sim test_checks
 
-early: $(LAST_STAGE)
+# Negative slack, router violations and antennas that signoff/pending does not list
+STAGE_GATE := python3 scripts/check_stage.py
+
+gates: $(CI_STAGE)
+	$(STAGE_GATE) $(RESULTS)/reports/3_place_summary.txt --require wns_ps
+	$(if $(filter cts:%,$(REACHED)),$(STAGE_GATE) $(RESULTS)/reports/4_cts_summary.txt)
+	$(if $(filter route:%,$(REACHED)),$(STAGE_GATE) $(RESULTS)/reports/5_route_summary.txt \
+		--require wns_ps hold_wns_ps router_violations antenna_violations)
+
+early: $(EARLY_STAGE)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
-equiv: $(LAST_STAGE)
-	$(call run_equivalence,$(LAST_NETLIST),$(RESULTS)/equiv)
+equiv: $(EQUIV_STAGE)
+	$(call run_equivalence,$(EQUIV_NETLIST),$(RESULTS)/equiv)
 
 signoff: finish
 	signoff run signoff/$(DESIGN).toml
@@ -128,6 +144,7 @@ reset_sim:
 
 # Each project check must fail on a damaged copy
 test_checks: place
+	! $(STAGE_GATE) tests/cases/stage_summary_failing.txt > /dev/null
 	python3 scripts/test_check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
 	python3 scripts/test_simulations.py $(RESULTS)/3_place.v $(RESULTS)/3_place.def $(CHAIN_REPORT)
 

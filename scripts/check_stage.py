@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Fails a layout stage on negative slack or router violations that signoff/pending does not list."""
+
+import argparse
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Summary key, the pending key that may excuse it, and what it means
+LIMITS = [
+    ("wns_ps", "stage_setup_slack", "setup slack at the slow corner"),
+    ("hold_wns_ps", "stage_hold_slack", "hold slack at the fast corner"),
+    ("router_violations", "stage_router_drc", "router violations"),
+    ("antenna_violations", "stage_antennas", "antenna violations"),
+]
+COUNTS = {"router_violations", "antenna_violations"}
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.lstrip().startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def read_summary(path):
+    figures = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 2:
+            raise ValueError(f"{path}:{number}: unreadable line '{line}'")
+        figures[words[0]] = float(words[1])
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("summary", help="a stage's reports/<stage>_summary.txt")
+    parser.add_argument("--require", nargs="*", default=["wns_ps", "hold_wns_ps"],
+                        help="keys that the summary must hold")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
+    arguments = parser.parse_args()
+
+    summary = Path(arguments.summary)
+    if not summary.exists():
+        print(f"FAIL {summary}: missing")
+        return 1
+    try:
+        figures = read_summary(summary)
+    except ValueError as error:
+        print(f"FAIL {error}")
+        return 1
+
+    excused = pending_keys(Path(arguments.pending))
+    failures = 0
+    for key in arguments.require:
+        if key not in figures:
+            print(f"FAIL {summary.name}: no {key}")
+            failures += 1
+    for key, pending, meaning in LIMITS:
+        if key not in figures:
+            continue
+        value = figures[key]
+        bad = value > 0 if key in COUNTS else value < 0
+        if not bad:
+            print(f"PASS {meaning}: {value:g}")
+        elif pending in excused:
+            print(f"OPEN {meaning}: {value:g}, listed in signoff/pending as {pending}")
+        else:
+            print(f"FAIL {meaning}: {value:g}")
+            failures += 1
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
