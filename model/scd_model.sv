@@ -1,7 +1,9 @@
 // Reference model of scd_top at its ports, one clk cycle at a time
 package scd_model_pkg;
 
-  localparam int SUBCARRIERS = 8;
+  // Must equal the design's parameter; every run checks it against the ID register
+  localparam int SUBCARRIERS = 7;
+  localparam int MAX_SUBCARRIERS = 8;
   localparam int TOKENS = 20;
   localparam int ROWS = 8;
   localparam int SLOTS = TOKENS * ROWS;
@@ -174,7 +176,6 @@ package scd_model_pkg;
     longint cycle;
     word_kind_t kind;
     settings_t settings;
-    bit tolerate;
   } answer_t;
 
   typedef struct {
@@ -252,9 +253,11 @@ package scd_model_pkg;
     longint reset_end;
 
     // Per subcarrier
-    token_t partial [SUBCARRIERS][$];
-    half_t halves [SUBCARRIERS][$];
-    answer_t answers [SUBCARRIERS][$];
+    // Sized for the largest design: Verilator loses a push_back into an array of queues
+    // whose index needs a bounds check, as one of seven entries does.
+    token_t partial [MAX_SUBCARRIERS][$];
+    half_t halves [MAX_SUBCARRIERS][$];
+    answer_t answers [MAX_SUBCARRIERS][$];
     bit in_frame [SUBCARRIERS];
     longint word_index [SUBCARRIERS];
     bit marker_missed [SUBCARRIERS];
@@ -268,6 +271,11 @@ package scd_model_pkg;
     int overflow_events [SUBCARRIERS];
     longint last_change [SUBCARRIERS];
     longint last_pop [SUBCARRIERS];
+
+    // Set by a run that maps a subcarrier above the mapping rule and requests it at the
+    // same time. The ports do not show the cycle at which its queue is full, so the model
+    // keeps every word and learns the dropped ones from the payload that comes out.
+    bit drops_free [SUBCARRIERS];
 
     // Register access in flight
     outcome_t outcomes [$];
@@ -301,6 +309,8 @@ package scd_model_pkg;
       in_reset = 1;
       release_cycle = -1;
       reset_end = -1;
+      foreach (drops_free[s])
+        drops_free[s] = 0;
       clear_core();
     endfunction
 
@@ -385,6 +395,7 @@ package scd_model_pkg;
       other.overflow_events = overflow_events;
       other.last_change = last_change;
       other.last_pop = last_pop;
+      other.drops_free = drops_free;
       other.outcomes = outcomes;
       other.access_taken = access_taken;
       other.events_at_raise = events_at_raise;
@@ -447,6 +458,10 @@ package scd_model_pkg;
       return 1;
     endfunction
 
+    function void allow_drops(int s, bit on);
+      drops_free[s] = on;
+    endfunction
+
     // Slot map
 
     function bit has_slot(bit bank, int s);
@@ -498,14 +513,14 @@ package scd_model_pkg;
       half_t low;
       half_t high;
       last_change[s] = cycle;
-      if (words >= QUEUE_WORDS + PREFETCH_WORDS) begin
+      if (words >= QUEUE_WORDS + PREFETCH_WORDS && !drops_free[s]) begin
         overflow_count[s] = saturate16(overflow_count[s] + 1);
         overflow_events[s]++;
         return;
       end
       // The prefetch may be short of full right after pops, so the drop point is not
       // fixed there. Such a case is counted and reported as a bench fault.
-      if (words >= QUEUE_WORDS && cycle - last_pop[s] < SETTLE_CYCLES)
+      if (words >= QUEUE_WORDS && cycle - last_pop[s] < SETTLE_CYCLES && !drops_free[s])
         overflow_ambiguous++;
       low.pad = pad[3:0];
       high.pad = pad[7:4];
@@ -613,7 +628,6 @@ package scd_model_pkg;
         answer_t answer;
         answer.cycle = cycle;
         answer.settings = active;
-        answer.tolerate = 0;
         if (!in.sc_req[s]) begin
           if (boundary) begin
             marker_missed[s] = 1;
@@ -641,14 +655,6 @@ package scd_model_pkg;
 
     // Reset
 
-    function void enter_reset(longint cycle);
-      in_reset = 1;
-      for (int s = 0; s < SUBCARRIERS; s++)
-        for (int i = 0; i < answers[s].size(); i++)
-          if (answers[s][i].cycle >= cycle - 1)
-            answers[s][i].tolerate = 1;
-    endfunction
-
     function void leave_reset(longint cycle);
       longint window_start_kept = window_start;
       longint window_end_kept = window_end;
@@ -665,9 +671,9 @@ package scd_model_pkg;
     // One clk cycle of inputs (those sampled at the edge that ends the cycle)
     function void step(longint cycle, inputs_t in);
       bit boundary;
+      // Answers to requests made before this cycle are still due in full
       if (!in.rst_n) begin
-        if (!in_reset)
-          enter_reset(cycle);
+        in_reset = 1;
         release_cycle = -1;
         return;
       end
@@ -717,8 +723,6 @@ package scd_model_pkg;
           continue;
         end
         answer = answers[s].pop_front();
-        if (answer.tolerate && valid === 1'b0 && sof === 1'b0 && fill === 4'b0000)
-          continue;
         if (valid !== 1'b1) begin
           error = $sformatf("subcarrier %0d: no answer to the request of cycle %0d (sc_valid %b)", s, answer.cycle, valid);
           return 0;
@@ -766,10 +770,41 @@ package scd_model_pkg;
         peak_fill++;
     endfunction
 
+    // Whole words ahead of the first later word whose half 0 matches were dropped. When the
+    // fill word comes instead, every word overdue by then was dropped.
+    function void skip_dropped(int s, answer_t answer, bit sof, logic [3:0] fill, logic [127:0] data);
+      int dropped = 0;
+      if (halves[s][0].second || sof !== 1'b0)
+        return;
+      if (fill === 4'b1111 && data === answer.settings.fill) begin
+        while (dropped + 1 < halves[s].size() && halves[s][dropped].ready + PAYLOAD_DELAY <= answer.cycle)
+          dropped += 2;
+      end else begin
+        for (int k = 0; k < halves[s].size() && halves[s][k].ready < answer.cycle; k += 2) begin
+          half_t candidate = halves[s][k];
+          if (!candidate.second && fill === candidate.pad &&
+              data === mix_fill(candidate.data, answer.settings.fill, candidate.pad)) begin
+            dropped = k;
+            break;
+          end
+        end
+      end
+      for (int j = 0; j < dropped / 2; j++) begin
+        overflow_count[s] = saturate16(overflow_count[s] + 1);
+        overflow_events[s]++;
+      end
+      repeat (dropped)
+        void'(halves[s].pop_front());
+    endfunction
+
     function bit check_data(int s, longint cycle, answer_t answer, bit sof, logic [3:0] fill, logic [127:0] data);
-      bit have = halves[s].size() > 0 && halves[s][0].ready < answer.cycle;
-      bit must = have && (halves[s][0].second || answer.cycle >= halves[s][0].ready + PAYLOAD_DELAY);
+      bit have;
+      bit must;
       logic [127:0] expected;
+      if (drops_free[s] && halves[s].size() > 0 && halves[s][0].ready < answer.cycle)
+        skip_dropped(s, answer, sof, fill, data);
+      have = halves[s].size() > 0 && halves[s][0].ready < answer.cycle;
+      must = have && (halves[s][0].second || answer.cycle >= halves[s][0].ready + PAYLOAD_DELAY);
       if (have) begin
         half_t head = halves[s][0];
         expected = mix_fill(head.data, answer.settings.fill, head.pad);
@@ -857,19 +892,14 @@ package scd_model_pkg;
       return o;
     endfunction
 
-    // 0 accepted, 1 refused, 2 either
-    function int write_refused(logic [15:0] addr, logic [31:0] wdata);
+    function bit write_refused(logic [15:0] addr, logic [31:0] wdata);
       decoded_t d = decode(addr);
       case (d.name)
         REG_UNMAPPED, REG_ID, REG_FRAME_CYCLES, REG_ACTIVE_SPACING, REG_QUEUE_LEVEL:
           return 1;
         REG_SWAP:
           return swap_pending;
-        // A COMMIT write of 0 while a commit is pending may be answered either way, because
-        // the register description reads both ways and the write changes nothing.
-        REG_COMMIT:
-          return !commit_pending ? 0 : wdata[0] ? 1 : 2;
-        REG_PILOT_SPACING, REG_PILOT_WORD, REG_MARKER_WORD, REG_FILL_WORD:
+        REG_COMMIT, REG_PILOT_SPACING, REG_PILOT_WORD, REG_MARKER_WORD, REG_FILL_WORD:
           return commit_pending;
         REG_MAP: begin
           if (d.bank == int'(active_bank) || swap_pending)
@@ -951,17 +981,11 @@ package scd_model_pkg;
         o.slack = 0;
         o.cycle = cycle;
       end else if (access.write) begin
-        int refused = write_refused(access.addr, access.wdata);
-        o.err = refused != 0;
+        o.err = write_refused(access.addr, access.wdata);
         o.data = 0;
         o.mask = 0;
         o.slack = 0;
         o.cycle = cycle;
-        if (refused == 2 && outcomes.size() < 256) begin
-          outcome_t accepted = o;
-          accepted.err = 0;
-          outcomes.push_back(accepted);
-        end
       end else begin
         o = read(access.addr, cycle);
         if (o.err)
@@ -1183,6 +1207,11 @@ package scd_model_pkg;
         copies[i].peak_payload = 0;
         copies[i].peak_fill = 0;
       end
+    endfunction
+
+    function void allow_drops(int s, bit on);
+      foreach (copies[i])
+        copies[i].allow_drops(s, on);
     endfunction
 
     function int copies_alive();

@@ -110,6 +110,7 @@ module scd_tb;
 
   // Stimulus settings, read by the clk driver every cycle
   int valid_percent;
+  int stray_flag_percent;
   bit zero_tokens;
   bit flag_at_wrap;
   bit misalign_next;
@@ -124,6 +125,7 @@ module scd_tb;
   bit skip_next_boundary [SUBCARRIERS];
   longint force_request_cycle;
   longint early_request_cycle;
+  longint early_strobe_cycles [$];
   int strobe_period;
   longint next_strobe;
   longint strobe_cycles [$];
@@ -169,6 +171,14 @@ module scd_tb;
   bit cfg_aborting;
   longint cfg_abort_deadline;
   bit cfg_checking;
+  longint cfg_reset_cycle;
+  bit cfg_quiet;
+  longint cfg_quiet_from;
+  int cfg_late_acks;
+  access_t cfg_ghost;
+  bit cfg_ghost_armed;
+  bit cfg_ghost_active;
+  longint cfg_ghost_drop;
 
   initial begin : cfg_agent
     cfg_req = 1'b0;
@@ -184,22 +194,50 @@ module scd_tb;
     cfg_release_cycle = 0;
     cfg_aborting = 0;
     cfg_checking = 0;
+    cfg_reset_cycle = -10;
+    cfg_quiet = 1;
+    cfg_quiet_from = 4;
+    cfg_late_acks = 0;
+    cfg_ghost_armed = 0;
+    cfg_ghost_active = 0;
     forever begin
       @(negedge cfg_clk);
 
-      // Reset pin
-      if (cfg_rst_level && !cfg_rst_n)
+      // Reset pin. Low here in cycle k means A = k + 1: an answer in cycle A + 1 is still
+      // taken, and from A + 2 cfg_ack, cfg_err and cfg_rdata must be 0.
+      if (cfg_rst_level && !cfg_rst_n) begin
         cfg_release_cycle = cfg_cycle + 2;
+        if (cfg_ghost_active)
+          cfg_ghost_drop = cfg_cycle + 2;
+      end
       if (!cfg_rst_level && cfg_rst_n) begin
         if (cfg_outstanding) begin
           cfg_aborting = 1;
           cfg_abort_deadline = cfg_cycle + 2;
         end
         cfg_req = 1'b0;
+        cfg_reset_cycle = cfg_cycle;
+        cfg_quiet = 1;
+        cfg_quiet_from = cfg_cycle + 3;
       end
       cfg_rst_n = cfg_rst_level;
       if (cfg_cycle >= 4)
         cfg_checking = 1;
+
+      // A request held only while the port is in reset must never be taken
+      if (cfg_ghost_armed && !cfg_rst_n && cfg_cycle >= cfg_reset_cycle + 2) begin
+        cfg_ghost_armed = 0;
+        cfg_ghost_active = 1;
+        cfg_ghost_drop = -1;
+        cfg_req = 1'b1;
+        cfg_we = cfg_ghost.write;
+        cfg_addr = cfg_ghost.addr;
+        cfg_wdata = cfg_ghost.wdata;
+      end
+      if (cfg_ghost_active && cfg_cycle == cfg_ghost_drop) begin
+        cfg_ghost_active = 0;
+        cfg_req = 1'b0;
+      end
 
       if (cfg_after_ack) begin
         cfg_after_ack = 0;
@@ -207,7 +245,13 @@ module scd_tb;
       end
 
       // Answer
+      if (cfg_quiet && cfg_checking && cfg_cycle >= cfg_quiet_from && cfg_ack !== 1'b1 &&
+          (cfg_err !== 1'b0 || cfg_rdata !== 32'h0))
+        fail($sformatf("cfg_err %b cfg_rdata %h after a register-port reset, before any answer", cfg_err, cfg_rdata));
       if (cfg_checking && cfg_ack === 1'b1) begin
+        cfg_quiet = 0;
+        if (cfg_outstanding && cfg_cycle == cfg_reset_cycle + 2)
+          cfg_late_acks++;
         if (cfg_outstanding) begin
           if (cfg_current_checked)
             cfg_events.push_back('{EVENT_ANSWER, cfg_current, cfg_err, cfg_rdata});
@@ -244,7 +288,8 @@ module scd_tb;
       end
 
       // Next request
-      if (!cfg_outstanding && !cfg_after_ack && cfg_rst_level && cfg_cycle >= cfg_release_cycle && cfg_queue.size() > 0) begin
+      if (!cfg_outstanding && !cfg_after_ack && !cfg_ghost_active && cfg_rst_level && cfg_cycle >= cfg_release_cycle &&
+          cfg_queue.size() > 0) begin
         cfg_item_t item;
         item = cfg_queue.pop_front();
         cfg_current = item.access;
@@ -400,6 +445,11 @@ module scd_tb;
           boundaries.push_back(cycle + BOUNDARY_DELAY);
           last_boundary = cycle + BOUNDARY_DELAY;
         end
+
+        // Strobes around a core reset, which make no boundary after it
+        foreach (early_strobe_cycles[i])
+          if (early_strobe_cycles[i] == cycle)
+            in.frame_strobe = 1;
         while (boundaries.size() > 0 && boundaries[0] < cycle)
           void'(boundaries.pop_front());
 
@@ -414,6 +464,8 @@ module scd_tb;
             in.fr_cal_start = flag_at_wrap;
           end
           frame_position = (frame_position + 1) % ROWS;
+        end else begin
+          in.fr_cal_start = stimulus.percent(stray_flag_percent);
         end
         for (int t = 0; t < TOKENS; t++)
           in.fr_data[32*t +: 32] = zero_tokens ? 32'h0 : {cycle[15:0], 8'(t), stimulus.next()[7:0]};
@@ -526,18 +578,55 @@ module scd_tb;
         bench_map[b][i] = -1;
   endtask
 
-  function automatic void full_map(ref int plan [SLOTS]);
+  function automatic int row_share(int s, int r, int per_row);
+    return per_row / SUBCARRIERS + (((s + r) % SUBCARRIERS) < per_row % SUBCARRIERS ? 1 : 0);
+  endfunction
+
+  // Workload map: as many slots a row as the mapping rule allows (all 20 at seven and
+  // eight subcarriers), spread evenly and rotated from row to row
+  function automatic void full_map(ref int plan [SLOTS], input int spacing, input int frame);
+    real limit = 128.0 * (1.0 - 1.0 / real'(frame) - (spacing > 0 ? 1.0 / real'(spacing) : 0.0));
+    int per_row = TOKENS < 4 * SUBCARRIERS ? TOKENS : 4 * SUBCARRIERS;
+    int most;
+    do begin
+      most = 0;
+      for (int s = 0; s < SUBCARRIERS; s++) begin
+        int slots = 0;
+        for (int r = 0; r < ROWS; r++)
+          slots += row_share(s, r, per_row);
+        most = slots > most ? slots : most;
+      end
+      if (4.0 * real'(most) > limit)
+        per_row--;
+    end while (4.0 * real'(most) > limit);
     for (int r = 0; r < ROWS; r++) begin
       int codes [$];
       for (int s = 0; s < SUBCARRIERS; s++)
-        repeat (((s + r) % SUBCARRIERS) < SUBCARRIERS / 2 ? 3 : 2)
+        repeat (row_share(s, r, per_row))
           codes.push_back(s);
       for (int t = 0; t < TOKENS; t++) begin
-        int pick = stimulus.below(codes.size());
+        int pick;
+        plan[TOKENS * r + t] = -1;
+        if (stimulus.below(TOKENS - t) >= codes.size())
+          continue;
+        pick = stimulus.below(codes.size());
         plan[TOKENS * r + t] = codes[pick];
         codes.delete(pick);
       end
     end
+  endfunction
+
+  function automatic int slot_count(int plan [SLOTS], int s);
+    int count = 0;
+    foreach (plan[i])
+      count += plan[i] == s ? 1 : 0;
+    return count;
+  endfunction
+
+  function automatic void subcarrier_list(ref int list [$]);
+    list.delete();
+    for (int s = 0; s < SUBCARRIERS; s++)
+      list.push_back(s);
   endfunction
 
   // Random map with a given number of slots per row over the listed subcarriers
@@ -678,7 +767,9 @@ module scd_tb;
 
   // Common start of every run
   task automatic start_run();
+    logic [31:0] id;
     valid_percent = 0;
+    stray_flag_percent = 0;
     zero_tokens = 0;
     flag_at_wrap = 1;
     misalign_next = 0;
@@ -695,6 +786,13 @@ module scd_tb;
       skip_next_boundary[s] = 0;
     clear_bench_map();
     initial_reset();
+
+    // A bench built for another size stops here
+    cfg_read_unchecked(ADDR_ID, id);
+    if (id !== ID_VALUE) begin
+      fail($sformatf("ID reads %h, so the design has %0d subcarriers and the bench %0d", id, id[3:0], SUBCARRIERS));
+      finish_run();
+    end
   endtask
 
   task automatic start_traffic(int percent = 100);
@@ -735,6 +833,14 @@ module scd_tb;
   endtask
 
   initial begin
+    // The port signals take their widths from the bench package, which must match the design
+    if ($bits(sc_req) != SUBCARRIERS || $bits(sc_valid) != SUBCARRIERS || $bits(sc_sof) != SUBCARRIERS ||
+        $bits(sc_fill) != 4 * SUBCARRIERS || $bits(sc_data) != 128 * SUBCARRIERS) begin
+      $display("ERROR bench: subcarrier port widths do not follow SUBCARRIERS = %0d", SUBCARRIERS);
+      $display("BENCH FAIL port widths");
+      $finish;
+    end
+
     failures = 0;
     model = null;
     reset_from = 0;

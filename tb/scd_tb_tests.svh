@@ -8,7 +8,7 @@ task automatic test_workload();
   longint length = 4000;
   real figure;
 
-  full_map(plan);
+  full_map(plan, 7, 613);
   load_map(1, plan);
   request_all(REQUEST_ALWAYS);
   start_frames(613);
@@ -48,6 +48,11 @@ task automatic test_peak();
   longint window = 400;
   real figure;
   int dropped;
+  int legal_map [SLOTS];
+  int excess_map [SLOTS];
+  logic [31:0] level;
+  logic [31:0] rdata;
+  logic [31:0] counts [3];
 
   start_frames(150);
   commit_settings(settings);
@@ -114,19 +119,85 @@ task automatic test_peak();
   cfg_write(overflow_count_addr(target), 32'h0);
   cfg_read_expect(overflow_count_addr(target), 0);
   cfg_read_expect(sc_status_addr(target), 32'h6, 32'h6);
+
+  // One slot above the mapping rule. With a pilot every 8 words and a strobe every 33
+  // cycles a modulator takes 28 payload halves a frame, 108.6 bits per cycle, and the rule
+  // allows 108.1: 27 slots a calendar (108 bits per cycle) fit, 28 (112) do not. Both maps
+  // are the peak map less one slot in some rows. The queue starts nearly full.
+  legal_map = plan;
+  for (int r = 3; r < ROWS; r++)
+    for (int t = 0; t < TOKENS; t++)
+      if (legal_map[TOKENS * r + t] == target) begin
+        legal_map[TOKENS * r + t] = -1;
+        break;
+      end
+  excess_map = legal_map;
+  for (int t = 0; t < TOKENS; t++)
+    if (plan[TOKENS * 3 + t] == target)
+      excess_map[TOKENS * 3 + t] = target;
+  request_mode[target] = REQUEST_OFF;
+  load_map(0, legal_map);
+  start_frames(33);
+  commit_settings(random_settings(8));
+  start_traffic(100);
+  while (model.main().queue_words(target) < 236)
+    @(negedge clk);
+  valid_percent = 0;
+  cfg_write(ADDR_SWAP, 32'h0);
+  request_mode[target] = REQUEST_ALWAYS;
+  start_traffic(100);
+  wait_cycles(300);
+  cfg_read_unchecked(queue_level_addr(target), level);
+  wait_cycles(3000);
+  cfg_read_unchecked(queue_level_addr(target), rdata);
+  $display("27 slots within the rule: queue level %0d, then %0d after 3000 cycles", level, rdata);
+  if (rdata >= level)
+    fail($sformatf("queue level rose from %0d to %0d within the mapping rule", level, rdata));
+  cfg_read_expect(overflow_count_addr(target), 0);
+
+  // The model learns the dropped words from the payload that comes out
+  model.allow_drops(target, 1);
+  load_map(1, excess_map);
+  valid_percent = 0;
+  cfg_write(ADDR_SWAP, 32'h1);
+  start_traffic(100);
+
+  // A full queue that is read every cycle reads 255 or 256
+  for (int i = 0; i < 12 && rdata < QUEUE_WORDS - 1; i++) begin
+    wait_cycles(500);
+    cfg_read_unchecked(queue_level_addr(target), rdata);
+  end
+  if (rdata < QUEUE_WORDS - 1)
+    fail($sformatf("queue level only %0d one slot above the mapping rule", rdata));
+  for (int i = 0; i < 3; i++) begin
+    wait_cycles(800);
+    cfg_read_unchecked(overflow_count_addr(target), counts[i]);
+  end
+  $display("28 slots above the rule: OVERFLOW_COUNT %0d, %0d, %0d at 800-cycle steps", counts[0], counts[1], counts[2]);
+  if (!(counts[0] < counts[1] && counts[1] < counts[2]))
+    fail("OVERFLOW_COUNT did not rise one slot above the mapping rule");
+  drain();
+  model.allow_drops(target, 0);
+  wait_cycles(100);
+  read_subcarrier(target);
 endtask
 
 // Frame strobe, markers and pilots with unequal request rates
 task automatic test_frames();
   int plan [SLOTS];
-  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
   settings_t first = random_settings(5);
   settings_t second = random_settings(6);
   int gaps [$] = '{37, 45, 40, 23, 1, 64, 40, 52};
-  int counts [SUBCARRIERS] = '{3, 1, 1, 1, 3, 1, 1, 3};
+  int counts [SUBCARRIERS];
+  int late = SUBCARRIERS - 2;
+  int skipping = SUBCARRIERS - 1;
+  int sparse = SUBCARRIERS >= 7 ? SUBCARRIERS - 3 : -1;
   longint at;
   logic [31:0] rdata;
 
+  // Three slots a row for a modulator that requests every cycle, one for the others
+  foreach (counts[s])
+    counts[s] = s != skipping && (s >= 1 && s <= 3 || s == late || s == sparse) ? 1 : 3;
   weighted_map(plan, counts);
   load_map(1, plan);
   start_traffic(60);
@@ -142,9 +213,11 @@ task automatic test_frames();
   request_percent[2] = 60;
   request_mode[3] = REQUEST_PERIODIC;
   request_period[3] = 3;
-  request_mode[5] = REQUEST_RANDOM;
-  request_percent[5] = 30;
-  request_mode[6] = REQUEST_OFF;
+  if (sparse >= 0) begin
+    request_mode[sparse] = REQUEST_RANDOM;
+    request_percent[sparse] = 30;
+  end
+  request_mode[late] = REQUEST_OFF;
 
   // Strobes at gaps that are and are not multiples of the spacing
   at = cycle + 20;
@@ -154,27 +227,27 @@ task automatic test_frames();
   end
   while (cycle < strobe_cycles[2] - 10)
     @(negedge clk);
-  skip_next_boundary[7] = 1;
+  skip_next_boundary[skipping] = 1;
   while (cycle < strobe_cycles[3] - 12)
     @(negedge clk);
-  request_mode[6] = REQUEST_ALWAYS;
+  request_mode[late] = REQUEST_ALWAYS;
   while (cycle < at + 20)
     @(negedge clk);
   cfg_read_expect(ADDR_FRAME_CYCLES, 32'(gaps[gaps.size() - 1]));
-  cfg_read_expect(sc_status_addr(6), 32'h5, 32'h5);
-  cfg_write(sc_status_addr(6), 32'h1);
-  cfg_read_expect(sc_status_addr(6), 32'h4, 32'h5);
+  cfg_read_expect(sc_status_addr(late), 32'h5, 32'h5);
+  cfg_write(sc_status_addr(late), 32'h1);
+  cfg_read_expect(sc_status_addr(late), 32'h4, 32'h5);
 
   // Skipped boundary, then fill words until the next one
-  skip_next_boundary[7] = 1;
+  skip_next_boundary[skipping] = 1;
   strobe_in(6);
   wait_cycles(60);
-  cfg_read_expect(sc_status_addr(7), 32'h1, 32'h5);
-  cfg_write(sc_status_addr(7), 32'h1);
-  cfg_read_expect(sc_status_addr(7), 32'h0, 32'h5);
+  cfg_read_expect(sc_status_addr(skipping), 32'h1, 32'h5);
+  cfg_write(sc_status_addr(skipping), 32'h1);
+  cfg_read_expect(sc_status_addr(skipping), 32'h0, 32'h5);
   strobe_in(6);
   wait_cycles(40);
-  cfg_read_expect(sc_status_addr(7), 32'h4, 32'h5);
+  cfg_read_expect(sc_status_addr(skipping), 32'h4, 32'h5);
 
   // Settings written across strobes, then committed across strobes
   start_frames(41);
@@ -196,13 +269,25 @@ endtask
 task automatic test_swap();
   int first [SLOTS];
   int second [SLOTS];
-  int third [SLOTS];
-  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
-  int target = 5;
+  int odd_map [SLOTS];
+  int even_map [SLOTS];
+  int all [$];
+  int target = SUBCARRIERS - 2;
   settings_t settings = random_settings(9);
   int tries = 0;
+  int bank;
+  logic [31:0] rdata;
 
+  subcarrier_list(all);
   partial_map(first, 12, all);
+
+  // An odd number of target slots a calendar leaves its packer at every fill level in turn
+  if (slot_count(first, target) % 2 == 0)
+    for (int i = 0; i < SLOTS; i++)
+      if (first[i] == target) begin
+        first[i] = -1;
+        break;
+      end
   load_map(1, first);
   request_all(REQUEST_ALWAYS);
   start_frames(300);
@@ -234,14 +319,28 @@ task automatic test_swap();
   if (model.main().pads_sent == 0)
     fail("no swap caught a partial word");
 
-  // Map the target again on other slots
-  partial_map(third, 14, all);
-  load_map(1, third);
-  swap_to(1);
-  wait_cycles(400);
+  // Odd subcarriers in one bank and even ones in the other, so every swap takes all slots
+  // from one half and gives slots back to the other. Packers meet swaps while empty, with a
+  // partial word and right behind a full word, and the target is mapped again.
+  for (int i = 0; i < SLOTS; i++) begin
+    odd_map[i] = first[i] >= 0 && first[i] % 2 == 1 ? first[i] : -1;
+    even_map[i] = first[i] >= 0 && first[i] % 2 == 0 ? first[i] : -1;
+  end
+  cfg_read(ADDR_SWAP, rdata);
+  bank = rdata[0] ? 0 : 1;
+  load_map(bank, odd_map);
+  swap_to(bank);
+  wait_cycles(150);
+  load_map(1 - bank, even_map);
+  repeat (4) begin
+    swap_to(1 - bank);
+    wait_cycles(100 + stimulus.below(100));
+    swap_to(bank);
+    wait_cycles(100 + stimulus.below(100));
+  end
 
   // A swap naming the active bank changes nothing
-  swap_to(1);
+  swap_to(bank);
   wait_cycles(200);
   drain();
   read_status_all();
@@ -253,7 +352,12 @@ task automatic test_registers();
   logic [31:0] rdata;
   logic [15:0] unmapped [$] = '{16'h0007, 16'h000F, 16'h001C, 16'h00FF, 16'h0104, 16'h010F,
                                16'h0174, 16'h0180, 16'h10A0, 16'h10FF, 16'h11A0, 16'h1200, 16'h2000, 16'hFFFF};
-  logic [15:0] read_only [$] = '{ADDR_ID, ADDR_FRAME_CYCLES, ADDR_ACTIVE_SPACING, 16'h0103, 16'h0173};
+  logic [15:0] read_only [$] = '{ADDR_ID, ADDR_FRAME_CYCLES, ADDR_ACTIVE_SPACING, 16'h0103,
+                                queue_level_addr(SUBCARRIERS - 1)};
+
+  // The registers of the first subcarrier above the size
+  for (int k = 0; k < 4; k++)
+    unmapped.push_back(sc_status_addr(SUBCARRIERS) + 16'(k));
 
   // Reset values
   cfg_read_expect(ADDR_ID, ID_VALUE);
@@ -310,14 +414,23 @@ task automatic test_registers();
   map_write(1, 21, -1);
   map_write(1, 31, 2);
   map_write(1, 39, 2, 1);
-  cfg_write(map_addr(1, 40), 32'h0000_010F);
-  bench_map[1][40] = 7;
+  // Bit 3 of the subcarrier field is not stored, so 0x10F names subcarrier 7. Codes at or
+  // above SUBCARRIERS are refused only with the enable set.
+  cfg_write(map_addr(1, 40), 32'h0000_010F, SUBCARRIERS < 8);
+  if (SUBCARRIERS == 8)
+    bench_map[1][40] = 7;
+  if (SUBCARRIERS < 8) begin
+    map_write(1, 43, SUBCARRIERS, 1);
+    cfg_write(map_addr(1, 43), 32'h0000_0007);
+    cfg_read_expect(map_addr(1, 43), 32'h0);
+    map_write(1, 43, SUBCARRIERS - 1);
+  end
   cfg_write(map_addr(1, 41), 32'h0000_0035);
   cfg_write(map_addr(1, 42), 32'hFFFF_FF31);
   bench_map[1][42] = 1;
   for (int i = 20; i < 44; i++)
     cfg_read(map_addr(1, i), rdata);
-  cfg_read_expect(map_addr(1, 40), 32'h0000_0107);
+  cfg_read_expect(map_addr(1, 40), SUBCARRIERS == 8 ? 32'h0000_0107 : 32'h0);
   cfg_read_expect(map_addr(1, 41), 32'h0);
   cfg_read_expect(map_addr(1, 42), 32'h0000_0101);
   cfg_read_expect(map_addr(1, 31), 32'h0000_0132);
@@ -339,12 +452,14 @@ task automatic test_registers();
   map_write(0, 61, 4);
   cfg_read_expect(map_addr(0, 61), 32'h0000_0104);
 
-  // Commit pending: the builder set refuses writes
+  // Commit pending: the builder set and every COMMIT write are refused
+  cfg_write(ADDR_COMMIT, 32'h0);
+  cfg_read_expect(ADDR_COMMIT, 32'h0);
   cfg_write(ADDR_COMMIT, 32'h1);
   cfg_read_expect(ADDR_COMMIT, 32'h1);
   cfg_read_expect(ADDR_STATUS, 32'h18);
   cfg_write(ADDR_COMMIT, 32'h1, 1);
-  cfg_write(ADDR_COMMIT, 32'h0, -1);
+  cfg_write(ADDR_COMMIT, 32'h0, 1);
   cfg_write(ADDR_PILOT_SPACING, 32'h3, 1);
   cfg_write(ADDR_PILOT_WORD, 32'h3, 1);
   cfg_write(ADDR_MARKER_WORD + 16'h3, 32'h3, 1);
@@ -373,6 +488,37 @@ task automatic test_registers();
   cfg_read_expect(sc_status_addr(0), 32'h1, 32'h1);
   cfg_write(sc_status_addr(0), 32'h1);
   cfg_read_expect(sc_status_addr(0), 32'h0, 32'h1);
+
+  // Every queue overflows with its modulator idle, then each counter is cleared alone
+  for (int i = 0; i < SLOTS; i++)
+    plan[i] = i < 2 * TOKENS && i % TOKENS < 4 * SUBCARRIERS ? i % TOKENS % SUBCARRIERS : -1;
+  load_map(0, plan);
+  swap_to(0);
+  wait_cycles(4000);
+  valid_percent = 0;
+  wait_cycles(100);
+  for (int s = 0; s < SUBCARRIERS; s++) begin
+    cfg_read_expect(queue_level_addr(s), QUEUE_WORDS);
+    cfg_read(overflow_count_addr(s), rdata);
+    if (rdata == 0)
+      fail($sformatf("OVERFLOW_COUNT(%0d) is 0 after its queue overflowed", s));
+  end
+  for (int s = 0; s < SUBCARRIERS; s++) begin
+    cfg_write(overflow_count_addr(s), 32'h0);
+    for (int other = 0; other < SUBCARRIERS; other++)
+      cfg_read(overflow_count_addr(other), rdata);
+  end
+
+  // Every modulator out of frame for more than 65,535 requests: FILL_COUNT saturates
+  request_all(REQUEST_ALWAYS);
+  wait_cycles(65_600);
+  request_all(REQUEST_OFF);
+  wait_cycles(10);
+  for (int s = 0; s < SUBCARRIERS; s++) begin
+    cfg_read_expect(fill_count_addr(s), 32'hFFFF);
+    cfg_write(fill_count_addr(s), 32'h0);
+    cfg_read_expect(fill_count_addr(s), 32'h0);
+  end
   read_status_all();
 endtask
 
@@ -380,14 +526,16 @@ endtask
 task automatic test_calendar();
   int plan [SLOTS];
   int other [SLOTS];
-  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  int all [$];
   settings_t settings = random_settings(0);
   logic [31:0] rdata;
 
+  subcarrier_list(all);
   partial_map(plan, 12, all);
   load_map(1, plan);
   request_all(REQUEST_RANDOM, 85);
   start_frames(400);
+  stray_flag_percent = 20;
   start_traffic(70);
   commit_settings(settings);
   swap_to(1);
@@ -438,11 +586,12 @@ endtask
 task automatic test_zeros();
   int plan [SLOTS];
   int empty [SLOTS];
-  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  int all [$];
   settings_t settings = random_settings(4);
 
   settings.fill = '0;
   zero_tokens = 1;
+  subcarrier_list(all);
   partial_map(plan, 16, all);
   load_map(1, plan);
   request_all(REQUEST_RANDOM, 80);
@@ -473,13 +622,14 @@ endtask
 // Twelve slots a row in the shadow bank, then frames and traffic
 task automatic configure_traffic(int spacing);
   int plan [SLOTS];
-  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+  int all [$];
   settings_t settings = random_settings(spacing);
   int bank;
   logic [31:0] rdata;
 
   cfg_read(ADDR_SWAP, rdata);
   bank = rdata[0] ? 0 : 1;
+  subcarrier_list(all);
   partial_map(plan, 12, all);
   load_map(bank, plan);
   request_all(REQUEST_ALWAYS);
@@ -508,6 +658,7 @@ task automatic test_core_reset();
   force_valid_cycle = first;
   early_request_cycle = first - 1;
   early_valid_cycle = first - 1;
+  early_strobe_cycles = '{first - 2, first - 1};
   background_done = 0;
   fork
     begin
@@ -531,8 +682,10 @@ task automatic test_core_reset();
   cfg_write(ADDR_STATUS, 32'h3);
   cfg_read_expect(ADDR_SWAP, 32'h0);
   cfg_read_expect(map_addr(1, 0), 32'h0);
-  for (int s = 0; s < SUBCARRIERS; s++)
+  for (int s = 0; s < SUBCARRIERS; s++) begin
     cfg_read_expect(fill_count_addr(s), 32'h1);
+    cfg_read_expect(sc_status_addr(s), 32'h2);
+  end
   clear_bench_map();
 
   // Reset during a pending access: the clear of core_reset_seen must not happen
@@ -572,7 +725,8 @@ task automatic test_core_reset();
   valid_percent = 0;
   begin
     int plan [SLOTS];
-    int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int all [$];
+    subcarrier_list(all);
     partial_map(plan, 12, all);
     load_map(1, plan);
   end
@@ -593,8 +747,41 @@ task automatic test_core_reset();
   reset_core(40);
   cfg_read_expect(ADDR_STATUS, 32'h1);
   clear_bench_map();
-  configure_traffic(4);
-  wait_cycles(300);
+
+  // A one-edge reset in full traffic has the full effect. Strobes in the two cycles before
+  // rst_n is low up to E make no boundary after it, nothing queued before it comes out, and
+  // the settings return to 0, so the words that follow are zero fill words and markers. The
+  // queues are filled first and pilots are off, so that refill reads run every other cycle,
+  // and the reset comes at both phases of them.
+  for (int phase = 0; phase < 2; phase++) begin
+    configure_traffic(0);
+    cfg_write(ADDR_STATUS, 32'h3);
+    wait_cycles(300);
+    strobe_period = 0;
+    wait_cycles(20);
+    request_all(REQUEST_OFF);
+    wait_cycles(300);
+    request_all(REQUEST_ALWAYS);
+    wait_cycles(40 + phase);
+    early_strobe_cycles = '{cycle, cycle + 1, cycle + 2, cycle + 3, cycle + 4};
+    reset_core(1);
+    wait_cycles(30);
+    cfg_read_expect(ADDR_STATUS, 32'h1);
+    cfg_read_expect(ADDR_FRAME_CYCLES, 32'h0);
+    cfg_read_expect(ADDR_ACTIVE_SPACING, 32'h0);
+    cfg_read_expect(ADDR_PILOT_SPACING, 32'h0);
+    for (int k = 0; k < 12; k++)
+      cfg_read_expect(ADDR_PILOT_WORD + 16'(k), 32'h0);
+    clear_bench_map();
+
+    // FRAME_CYCLES stays 0 until two boundaries have passed
+    strobe_in(4);
+    wait_cycles(40);
+    cfg_read_expect(ADDR_FRAME_CYCLES, 32'h0);
+    strobe_in(4);
+    wait_cycles(40);
+    cfg_read(ADDR_FRAME_CYCLES, rdata);
+  end
   drain();
   read_status_all();
 endtask
@@ -641,15 +828,61 @@ task automatic test_cfg_reset();
   end
   $display("writes in flight at a register-port reset: %0d, completed %0d, answered %0d", delays.size(), applied, answered);
 
-  // Reset with a read in flight
-  cfg_post(1'b0, ADDR_ID, 32'h0, 0);
-  while (!cfg_outstanding)
-    @(negedge cfg_clk);
-  repeat (2) @(negedge cfg_clk);
-  reset_cfg(2);
-  while (cfg_completed < cfg_issued)
-    @(negedge cfg_clk);
+  // MAP writes caught by a reset, each followed by a MAP write to another row that is
+  // presented in the first cycle after the reset. The first completes whole or not at all,
+  // and the second executes on its own.
+  for (int delay = 1; delay <= 6; delay++) begin
+    int slot = 100 + delay;
+    int second_slot = 120 + delay;
+    logic [31:0] value = 32'h100 | 32'(delay % SUBCARRIERS);
+    cfg_read(map_addr(0, slot), previous);
+    cfg_post(1'b1, map_addr(0, slot), value, 0);
+    while (!cfg_outstanding)
+      @(negedge cfg_clk);
+    repeat (delay - 1) @(negedge cfg_clk);
+    cfg_post(1'b1, map_addr(0, second_slot), 32'h100 | 32'((delay + 3) % SUBCARRIERS), 1);
+    reset_cfg(1);
+    while (cfg_completed < cfg_issued)
+      @(negedge cfg_clk);
+    bench_map[0][second_slot] = (delay + 3) % SUBCARRIERS;
+    cfg_read_unchecked(map_addr(0, slot), rdata);
+    if ((rdata & 32'h107) == value) begin
+      model.apply_write(map_addr(0, slot), value);
+      bench_map[0][slot] = delay % SUBCARRIERS;
+    end else if (rdata != previous) begin
+      fail($sformatf("MAP(0, %0d) reads %h after a reset in flight, expected %h or %h", slot, rdata, previous, value));
+    end
+  end
+  for (int i = 100; i < 140; i++)
+    cfg_read(map_addr(0, i), rdata);
+
+  // Reads in flight, with the reset one cfg_clk cycle later each time. Some answers fall in
+  // cycle A + 1 and must still come, and be right.
+  for (int trial = 0; trial < 24; trial++) begin
+    int delay = 1 + trial % 12;
+    cfg_post(1'b0, trial % 2 ? ADDR_ID : ADDR_SWAP, 32'h0, 1);
+    while (!cfg_outstanding)
+      @(negedge cfg_clk);
+    repeat (delay - 1) @(negedge cfg_clk);
+    reset_cfg(1 + trial % 3);
+    while (cfg_completed < cfg_issued)
+      @(negedge cfg_clk);
+  end
+  $display("reads answered in cycle A + 1 of a register-port reset: %0d", cfg_late_acks);
+  if (cfg_late_acks == 0)
+    fail("no read in flight was answered in cycle A + 1 of a register-port reset");
   cfg_read_expect(ADDR_ID, ID_VALUE);
+
+  // A write held only while the port is in reset is never taken
+  cfg_ghost.write = 1;
+  cfg_ghost.addr = ADDR_PILOT_SPACING;
+  cfg_ghost.wdata = 32'h0000_0BAD;
+  cfg_ghost_armed = 1;
+  reset_cfg(4);
+  while (cfg_ghost_armed || cfg_ghost_active)
+    @(negedge cfg_clk);
+  repeat (30) @(negedge cfg_clk);
+  cfg_read(ADDR_PILOT_SPACING, rdata);
 
   wait_cycles(200);
   drain();
@@ -660,7 +893,6 @@ endtask
 task automatic test_random();
   int plan [SLOTS];
   int empty [SLOTS];
-  int all [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
   logic [31:0] rdata;
   int bank = 1;
 
@@ -669,6 +901,7 @@ task automatic test_random();
     request_percent[s] = 80 + stimulus.below(21);
   end
   start_frames(100 + stimulus.below(600));
+  stray_flag_percent = stimulus.below(30);
   start_traffic(60 + stimulus.below(41));
   model.set_window(cycle + 10, 64'h7FFF_FFFF_FFFF);
   repeat (4) begin
