@@ -38,7 +38,7 @@ export DESIGN THREADS SUBCARRIERS RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIF
 include tools/make.mk
 
 .PHONY: all synth floorplan place cts route finish picture ci early equiv signoff clean FORCE \
-	check_floorplan scan_sim reset_sim test_checks gates
+	check_floorplan scan_sim reset_sim test_checks gates bus_plan check_bus_plan
 FORCE:
 
 all: finish
@@ -111,6 +111,11 @@ ci:
 	$(MAKE) early
 	$(MAKE) equiv EQUIV_STAGE=$(CI_STAGE)
 	$(MAKE) check_floorplan scan_sim reset_sim test_checks
+	$(call own_check,check_bus_plan,$(MAKE) check_bus_plan)
+
+# A project check that fails passes CI only while signoff/pending lists its key.
+own_check = $(2) || { grep -qw '^$(1)' signoff/pending 2>/dev/null \
+	&& echo "OPEN $(1): failing, listed in signoff/pending"; }
 
 # Negative slack, router violations and antennas that signoff/pending does not list
 STAGE_GATE := python3 scripts/check_stage.py
@@ -142,9 +147,24 @@ scan_sim: place
 reset_sim:
 	python3 scripts/reset_sim.py --work $(RESULTS)/checks/reset_x
 
+# Bus plan measured on the routed design
+BUS_PLAN := $(RESULTS)/reports/bus_plan.json
+
+$(BUS_PLAN): $(RESULTS)/5_route.odb scripts/bus_plan.tcl $(SDC_FUNC)
+	$(call run_layout,scripts/bus_plan.tcl,bus_plan)
+
+# Rewrites the committed bus plan from the present routed design
+bus_plan: route
+	BUS_PLAN_RECORD=runs/bus_plan.rst $(call run_layout,scripts/bus_plan.tcl,bus_plan)
+
+# The committed bus plan must match the routed design and the plan's rules
+check_bus_plan: $(BUS_PLAN)
+	python3 scripts/check_bus_plan.py runs/bus_plan.rst $(BUS_PLAN) doc/plan.rst
+
 # Each project check must fail on a damaged copy
 test_checks: place
 	! $(STAGE_GATE) tests/cases/stage_summary_failing.txt > /dev/null
+	$(if $(filter route:%,$(REACHED)),$(MAKE) $(BUS_PLAN) && python3 scripts/test_check_bus_plan.py runs/bus_plan.rst $(BUS_PLAN) doc/plan.rst)
 	python3 scripts/test_check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
 	python3 scripts/test_simulations.py $(RESULTS)/3_place.v $(RESULTS)/3_place.def $(CHAIN_REPORT)
 
