@@ -99,7 +99,7 @@ picture: place
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log
 
 # Checks
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 # CI runs the flow through detailed routing; the GDS is left to make finish.
 CI_STAGE := $(if $(filter route:%,$(REACHED)),route,$(LAST_STAGE))
