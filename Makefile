@@ -37,7 +37,7 @@ export DESIGN THREADS SUBCARRIERS RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIF
 
 include tools/make.mk
 
-.PHONY: all synth floorplan place cts route finish picture ci early equiv signoff clean FORCE \
+.PHONY: all synth floorplan place cts route eco finish picture ci early equiv signoff clean FORCE \
 	check_floorplan scan_sim reset_sim test_checks gates bus_plan check_bus_plan
 FORCE:
 
@@ -63,7 +63,7 @@ $(NETLIST): $(HASHES)/synth
 # Every script under flow/ counts as an input of every stage, as do the
 # constraints and the hooks. Each stage reads the previous checkpoint and
 # writes its own .odb, .def and .v.
-LAYOUT_INPUTS = $(wildcard flow/*.tcl) $(wildcard $(HOOKS)/*) $(SDC_FUNC) $(SDC_SHIFT)
+LAYOUT_INPUTS = $(wildcard flow/*.tcl) $(wildcard flow/*.py) $(wildcard $(HOOKS)/*) $(SDC_FUNC) $(SDC_SHIFT)
 
 define layout_stage
 $(1): $(RESULTS)/$(2).odb
@@ -80,10 +80,11 @@ $(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST)))
 $(eval $(call layout_stage,place,3_place,$(RESULTS)/2_floorplan.odb))
 $(eval $(call layout_stage,cts,4_cts,$(RESULTS)/3_place.odb))
 $(eval $(call layout_stage,route,5_route,$(RESULTS)/4_cts.odb))
-$(eval $(call layout_stage,finish,6_final,$(RESULTS)/5_route.odb))
+$(eval $(call layout_stage,eco,5_eco,$(RESULTS)/5_route.odb))
+$(eval $(call layout_stage,finish,6_final,$(RESULTS)/5_eco.odb))
 
 # How far the flow goes: the last stage that has a script
-CHECKPOINTS := floorplan:2_floorplan place:3_place cts:4_cts route:5_route finish:6_final
+CHECKPOINTS := floorplan:2_floorplan place:3_place cts:4_cts route:5_route eco:5_eco finish:6_final
 REACHED := $(foreach pair,$(CHECKPOINTS),$(if $(wildcard flow/$(firstword $(subst :, ,$(pair))).tcl),$(pair)))
 LAST_STAGE := $(or $(firstword $(subst :, ,$(lastword $(REACHED)))),synth)
 # The floorplan's netlist has open scan inputs until the chains are stitched
@@ -101,8 +102,9 @@ picture: place
 # Checks
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-# CI runs the flow through detailed routing; the GDS is left to make finish.
-CI_STAGE := $(if $(filter route:%,$(REACHED)),route,$(LAST_STAGE))
+# CI runs the flow through detailed routing and its ECO; the GDS is left to
+# make finish.
+CI_STAGE := $(if $(filter eco:%,$(REACHED)),eco,$(if $(filter route:%,$(REACHED)),route,$(LAST_STAGE)))
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/signoff/ci
@@ -124,6 +126,9 @@ gates: $(CI_STAGE)
 	$(STAGE_GATE) $(RESULTS)/reports/3_place_summary.txt --require wns_ps
 	$(if $(filter cts:%,$(REACHED)),$(STAGE_GATE) $(RESULTS)/reports/4_cts_summary.txt)
 	$(if $(filter route:%,$(REACHED)),$(STAGE_GATE) $(RESULTS)/reports/5_route_summary.txt \
+		--require wns_ps hold_wns_ps router_violations antenna_violations \
+		--clock-report $(RESULTS)/reports/5_route_clocks.txt)
+	$(if $(filter eco:%,$(REACHED)),$(STAGE_GATE) $(RESULTS)/reports/5_eco_summary.txt \
 		--require wns_ps hold_wns_ps router_violations antenna_violations)
 
 early: $(EARLY_STAGE)
@@ -164,6 +169,8 @@ check_bus_plan: $(BUS_PLAN)
 # Each project check must fail on a damaged copy
 test_checks: place
 	! $(STAGE_GATE) tests/cases/stage_summary_failing.txt > /dev/null
+	! $(STAGE_GATE) $(RESULTS)/reports/3_place_summary.txt --require wns_ps \
+		--clock-report tests/cases/clock_offsets_failing.txt > /dev/null
 	$(if $(filter route:%,$(REACHED)),$(MAKE) $(BUS_PLAN) && python3 scripts/test_check_bus_plan.py runs/bus_plan.rst $(BUS_PLAN) doc/plan.rst)
 	python3 scripts/test_check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
 	python3 scripts/test_simulations.py $(RESULTS)/3_place.v $(RESULTS)/3_place.def $(CHAIN_REPORT)

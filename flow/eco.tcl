@@ -29,9 +29,9 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 write_stage_summary 5_eco_before
 
 # With sign-off's own parasitics a hold margin of 1 ps is enough. Our own
-# extraction reads hold a few ps better than sign-off does, so it keeps the
-# 4 ps of the main flow.
-set hold_margin [expr {[info exists ::env(ECO_PARASITICS)] ? 1 : 4}]
+# extraction read one end +4.4 ps where sign-off read -1.1 ps, so with it
+# the ECO pads every end below 8 ps.
+set hold_margin [expr {[info exists ::env(ECO_PARASITICS)] ? 1 : 8}]
 
 # Cells and connections as they stand before the repair
 proc connections {net} {
@@ -120,3 +120,17 @@ foreach corner $corners {
   read_spef -corner $corner $results/5_eco.spef
 }
 write_stage_summary 5_eco
+
+# Router violations of the ECO's route
+if {![file exists $reports/5_eco_drc.rpt]} {
+  error "eco: the router wrote no violation report"
+}
+set report [open $reports/5_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+set antennas [check_antennas -report_file $reports/5_eco_antennas.txt]
+set summary [open $reports/5_eco_summary.txt a]
+puts $summary "router_violations $violations"
+puts $summary "antenna_violations $antennas"
+close $summary
+puts "eco: $violations router violations, $antennas antenna violations"

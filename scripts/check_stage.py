@@ -16,6 +16,14 @@ LIMITS = [
 ]
 COUNTS = {"router_violations", "antenna_violations"}
 
+# Registers on port paths and the strobe leaves within 5% of the period of
+# the mean clock arrival (Carberry-SCD architecture plan, Clocks and test)
+CLOCK_OFFSETS = [
+    ("port_register_offset_ps", "port registers from the mean clock arrival"),
+    ("strobe_leaf_offset_ps", "strobe leaf registers from the mean clock arrival"),
+]
+CLOCK_OFFSET_LIMIT_PS = 37.0
+
 
 def pending_keys(path):
     keys = set()
@@ -44,6 +52,7 @@ def main():
     parser.add_argument("--require", nargs="*", default=["wns_ps", "hold_wns_ps"],
                         help="keys that the summary must hold")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
+    parser.add_argument("--clock-report", help="a stage's reports/<stage>_clocks.txt")
     arguments = parser.parse_args()
 
     summary = Path(arguments.summary)
@@ -74,7 +83,33 @@ def main():
         else:
             print(f"FAIL {meaning}: {value:g}")
             failures += 1
+    if arguments.clock_report:
+        failures += check_clock_offsets(Path(arguments.clock_report), excused)
     return 1 if failures else 0
+
+
+def check_clock_offsets(path, excused):
+    if not path.exists():
+        print(f"FAIL {path}: missing")
+        return 1
+    offsets = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] in dict(CLOCK_OFFSETS):
+            offsets[words[0]] = float(words[1])
+    failures = 0
+    for key, meaning in CLOCK_OFFSETS:
+        if key not in offsets:
+            print(f"FAIL {path.name}: no {key}")
+            failures += 1
+        elif offsets[key] <= CLOCK_OFFSET_LIMIT_PS:
+            print(f"PASS {meaning}: {offsets[key]:g} ps (at most {CLOCK_OFFSET_LIMIT_PS:g})")
+        elif "clock_offsets" in excused:
+            print(f"OPEN {meaning}: {offsets[key]:g} ps, listed in signoff/pending as clock_offsets")
+        else:
+            print(f"FAIL {meaning}: {offsets[key]:g} ps (at most {CLOCK_OFFSET_LIMIT_PS:g})")
+            failures += 1
+    return failures
 
 
 if __name__ == "__main__":
