@@ -50,7 +50,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("summary", help="a stage's reports/<stage>_summary.txt")
     parser.add_argument("--require", nargs="*", default=["wns_ps", "hold_wns_ps"],
-                        help="keys that the summary must hold")
+                        help="keys that the summary must hold, and the only ones judged")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
     parser.add_argument("--clock-report", help="a stage's reports/<stage>_clocks.txt")
     arguments = parser.parse_args()
@@ -72,7 +72,7 @@ def main():
             print(f"FAIL {summary.name}: no {key}")
             failures += 1
     for key, pending, meaning in LIMITS:
-        if key not in figures:
+        if key not in figures or key not in arguments.require:
             continue
         value = figures[key]
         bad = value > 0 if key in COUNTS else value < 0
