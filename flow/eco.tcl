@@ -29,9 +29,10 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 write_stage_summary 5_eco_before
 
 # With sign-off's own parasitics a hold margin of 1 ps is enough. Our own
-# extraction read one end +4.4 ps where sign-off read -1.1 ps, so with it
-# the ECO pads every end below 8 ps.
-set hold_margin [expr {[info exists ::env(ECO_PARASITICS)] ? 1 : 8}]
+# extraction read one end +4.4 ps where sign-off read -1.1 ps, and another,
+# at 8 subcarriers, +4.3 ps where sign-off read -7.5 ps, so with it the ECO
+# pads every end below 12 ps.
+set hold_margin [expr {[info exists ::env(ECO_PARASITICS)] ? 1 : 12}]
 
 # Cells and connections as they stand before the repair
 proc connections {net} {
