@@ -5,14 +5,23 @@ Each run that decided something has a record here. Slacks are setup and hold
 at the slow corner (SS) unless a record says otherwise, with the constraints of
 the functional mode. "Ideal" means before the clock tree.
 
-=====  ================================  ===========  ========  ========  ===========  ==========  =====  ==================
-Run    Record                            Stage        WNS ps    TNS ps    Hold WNS ps  Overflow    DRC    Cell area um2
-=====  ================================  ===========  ========  ========  ===========  ==========  =====  ==================
-1      synthesis.rst, 8 subcarriers      synthesis    -162      -18,721   n/a          n/a         n/a    37,483 (macros in)
-2      placement.rst, no repeaters       placement    -514      n/a       n/a          n/a         n/a    n/a
-3      placement.rst, with repeaters     placement    -20.8     -30.7     n/a          330 tracks  n/a    n/a
-4      placement.rst, 7 subcarriers      placement    +17.1     0         -6.5 ideal   n/a         n/a    16,523 (cells)
-=====  ================================  ===========  ========  ========  ===========  ==========  =====  ==================
+=====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
+Run    Record                           Stage        WNS ps    TNS ps    Hold WNS ps  Overflow    DRC    Cell area um2
+=====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
+1      synthesis.rst, 8 subcarriers     synthesis    -162      -18,721   n/a          n/a         n/a    37,483 (macros)
+2      placement.rst, no repeaters      placement    -514      n/a       n/a          n/a         n/a    n/a
+3      placement.rst, with repeaters    placement    -20.8     -30.7     n/a          330 tracks  n/a    n/a
+4      routing.rst, congestion fixes    placement    +31.1     0         -6.5 ideal   0           n/a    18,919
+5      routing.rst, abutted macros      route        n/a       n/a       n/a          69 tracks   18     n/a
+6      placement.rst, 7 subcarriers     placement    +33.0     0         -6.5 ideal   0           n/a    16,622
+7      routing.rst, 7 subcarriers       route        +30.3     0         +4.4         0           0      18,433
+8      signoff.rst, first whole run     sign-off     +42.7     0         -1.1         n/a         0      18,433
+9      routing.rst, ECO at 12 ps        eco          +30.3     0         +11.8        0           0      18,627
+10     signoff.rst, slack of run 9      sign-off     +42.7     0         +4.2         n/a         n/a    18,627
+=====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
-before any buffering. Runs 2 and 3 were at 8 subcarriers, run 4 at 7.
+before any buffering. Runs 1 to 5 were at 8 subcarriers, the rest at 7. Runs
+7 and 9 are on our own extraction, runs 8 and 10 on sign-off's. Cell area
+leaves out the macros unless marked. The bus plan of the routed design is in
+``bus_plan.rst`` and the freeze of the RTL in ``rtl_freeze.rst``.

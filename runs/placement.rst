@@ -45,19 +45,20 @@ Figure                                  SUBCARRIERS = 7
 Core                                    337.392 x 168.480 um
 Die                                     341.712 x 172.800 um
 Utilization at the floorplan            61.9%
-Cells placed (no taps, macros)          89,196
-Cell area                               16,523 um2
-Utilization placed                      63.7%
-SLVT share                              4.7%
-Setup WNS / TNS (ideal clocks)          +17.1 ps / 0
+Cells placed (no taps, macros)          89,083
+Cell area                               16,622 um2
+Utilization placed                      63.8%
+SLVT share                              5.8%
+Setup WNS / TNS (ideal clocks)          +33.0 ps / 0
 Hold WNS (ideal clocks, no repair)      -6.5 ps
 ======================================  =====================
 
-Worst setup slack by path class (ps): broadcast 55, steering 120, packer 26,
-SRAM write 190, SRAM read 416, prefetch 143, queue 36, builder 43, strobe 52,
-pass-through 92, register port 28, input ports 124, output ports 73 (the run
-before the 0.096 um stack gap between the two macros of a column; the stack
-gap moved the worst path from +25.7 to +17.1 ps).
+Worst setup slack by path class (ps): broadcast 59, steering 102, packer 33,
+SRAM write 193, SRAM read 415, prefetch 122, queue 38, builder 40, strobe 82,
+pass-through 81, register port 45, input ports 122, output ports 72. These
+figures are those of the final scripts, with the stacked macros and the
+congestion fixes of the routing record. Earlier placements at 7 subcarriers,
+before those fixes, gave +25.7 and +17.1 ps.
 
 .. image:: placed.png
    :width: 800
