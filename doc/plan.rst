@@ -590,8 +590,10 @@ to the core's M6 straps.
 The static drop must stay within 3% of the supply on each rail, 18.9 mV at
 0.63 V. Each macro draws 3.0 mW at full access rate (an estimate), so the 28
 macros draw 84 mW, about 133 mA at 0.63 V, or 4.8 mA per macro. The
-standard-cell share comes from the workload's activity, and both the power
-and the drop will be in the run records. The block is one flat level, so the
+standard-cell share comes from the workload's activity. The first whole
+sign-off run measured 245.9 mW on the workload and a static drop of 2.41% on
+VDD and 2.48% on VSS, both estimates because the macro's view is typical only
+(run record "Sign-off"). The block is one flat level, so the
 whole 3% is its own, measured from its M9 pins. The DSP's grid down to those
 pins adds its own drop, which the chip level budgets.
 
