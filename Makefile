@@ -37,7 +37,7 @@ export DESIGN THREADS SUBCARRIERS RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIF
 
 include tools/make.mk
 
-.PHONY: all synth floorplan place cts route eco finish picture ci early equiv signoff clean FORCE \
+.PHONY: all synth floorplan place cts route eco finish views picture ci early equiv signoff clean FORCE \
 	check_floorplan scan_sim reset_sim test_checks gates bus_plan check_bus_plan
 FORCE:
 
@@ -95,6 +95,16 @@ EQUIV_NETLIST := $(or $(addprefix $(RESULTS)/,$(addsuffix .v,$(word 2,$(subst :,
 EARLY_STAGE := $(if $(filter place:%,$(REACHED)),place,$(if $(REACHED),floorplan,synth))
 EARLY_INPUT := $(if $(filter place:%,$(REACHED)),$(RESULTS)/3_place.def,$(if $(REACHED),$(RESULTS)/2_floorplan.def,$(NETLIST)))
 
+# Hand-off views of the finished block: a timing model per corner, each in a
+# session of its own, and with the slow one the LEF abstract, SPEF,
+# constraints and pin order. The GDS and netlist are 6_final.gds and .v.
+VIEW_CORNERS := slow typical fast
+
+views: $(RESULTS)/views/scd_top.lef
+
+$(RESULTS)/views/scd_top.lef: $(RESULTS)/6_final.odb flow/views.tcl
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call run_layout,flow/views.tcl,views_$(corner));)
+
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 picture: place
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log
@@ -137,7 +147,7 @@ early: $(EARLY_STAGE)
 equiv: $(EQUIV_STAGE)
 	$(call run_equivalence,$(EQUIV_NETLIST),$(RESULTS)/equiv)
 
-signoff: finish
+signoff: finish views
 	signoff run signoff/$(DESIGN).toml
 
 # Project checks on the placed design

@@ -15,7 +15,7 @@ if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
 foreach corner $corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
   if {[llength $corners] > 1} {
     set corner_option [list -corner $corner]
   }
