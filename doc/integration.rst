@@ -19,9 +19,8 @@ Hand-off views
 --------------
 
 Everything is built by make from a clean checkout into ``build/scd_top/``.
-The flow has been run through placement. The clock tree, routing and
-finishing stages have not run yet, and no make target writes the abstract,
-timing or parasitic views yet, so most of the hand-off set does not exist.
+``make finish`` runs the flow to the GDS and ``make views`` writes the views
+of the finished block into ``build/scd_top/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -30,53 +29,50 @@ timing or parasitic views yet, so most of the hand-off set does not exist.
    * - View
      - File
      - Make target
-     - State
+     - Note
    * - GDS
      - ``6_final.gds``
      - ``make finish``
-     - Not built. Waits for routing.
+     - Cells merged from the kit, macros as empty cells (below).
    * - LEF abstract
-     -
-     - none yet
-     - Not built. Waits for routing and a view step.
-   * - Liberty, per corner (SS and FF)
-     -
-     - none yet
-     - Not built. Waits for routing and a view step.
+     - ``views/scd_top.lef``
+     - ``make views``
+     - Pins and obstructions of the routed block.
+   * - Liberty, SS, TT and FF
+     - ``views/scd_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make views``
+     - Each written in a session with its corner alone, inputs ideally
+       driven, from the extracted parasitics.
    * - Sign-off netlist
      - ``6_final.v``
      - ``make finish``
-     - Not built. The latest netlist is ``3_place.v`` from ``make place``,
-       with the scan chains stitched.
+     - With the scan chains stitched.
    * - SPEF
-     -
-     - none yet
-     - Not built. Waits for routing.
-   * - SDC, ``func`` and ``shift``
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - in the repository
-     - The block's own constraints. A chip-level copy with the port budgets
-       as plain delays is not written yet.
+     - ``views/scd_top.spef``
+     - ``make views``
+     - Our own extraction, one set of RC rules.
+   * - SDC
+     - ``views/scd_top.sdc``, and ``constraints/func.sdc``, ``shift.sdc``
+     - ``make views``
+     - The written SDC holds the functional constraints as timed, with the
+       port budgets as plain delays.
    * - Pin order
-     - ``3_place.def``
-     - ``make place``
-     - Exists in the placed DEF (pins, layers and places). No separate list
-       yet.
+     - ``views/scd_top_pins.txt``
+     - ``make views``
+     - Edge, pin, layer and centre of every signal pin.
    * - Bus plan
-     - Carberry-SCD design plan, Routing and bus plan
-     -
-     - Planned only. Measured figures need the routed database.
+     - ``runs/bus_plan.rst``
+     - ``make bus_plan``
+     - Measured on the routed database; ``make check_bus_plan`` compares it.
 
-The Makefile has these targets today: ``synth``, ``floorplan``, ``place``,
-``cts``, ``route``, ``finish`` (the default, ``all``), ``picture``,
-``equiv``, ``early``, ``ci``, ``signoff`` and ``clean``. Each layout stage
-writes its own ``.odb``, ``.def`` and ``.v``, numbered 2 to 6 from the
-floorplan to the final stage, and ``make equiv`` proves the last netlist
-equal to the RTL.
+Other targets: ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,
+``eco``, ``picture``, ``equiv``, ``early``, ``ci``, ``signoff`` and
+``clean``. Each layout stage writes its own ``.odb``, ``.def`` and ``.v``, and
+``make equiv`` proves the last netlist equal to the RTL.
 
 The kit has no layout for the SRAM macro (``fakeram_256x64``), only its LEF
-and a typical-only Liberty view. The 28 macro cells in the GDS will therefore
-be empty, and their layout must come from wherever the chip takes its SRAM.
+and a typical-only Liberty view. The 28 macro cells in the GDS are therefore
+empty, and their layout must come from wherever the chip takes its SRAM.
 
 
 Outline and pins
@@ -246,8 +242,8 @@ Stage 1 sits in a fenced column 12 um wide at the east edge (x = 327.6 to
 them each bit crosses about 325 um of macro field through four locked
 ``BUFx4_ASAP7_75t_R`` repeaters, one in the inner channel of every second
 queue group (groups 6, 4, 2 and 0), about 88 um apart. The bus is planned on
-M6 over the macros. In the placement at 7 the worst stage-to-stage path had
-+92 ps of setup slack with ideal clocks.
+M6 over the macros. On the routed design the worst stage-to-stage path has
++72.8 ps of setup slack at SS (run record "Bus plan").
 
 Because both edges keep bit 0 at the south end and the same pitch, the FEC
 decoder and the deframer can face the block with their bus pins in the same
@@ -325,20 +321,17 @@ Open items
 
 These items affect integration and are not closed:
 
-* Clock tree, routing and hold repair have not run. The insertion delay, the
-  port timing with real clocks, the final cell count and the whole view set
-  (GDS, LEF, Liberty, sign-off netlist, SPEF, chip-level SDC, pin list) will
-  follow from them.
 * The block is not signed off.
 * The block has seven subcarrier ports. A wavelength that needs eight
-  modulators needs the block rebuilt with ``SUBCARRIERS`` = 8, about 93,000
+  modulators needs the block rebuilt with ``SUBCARRIERS`` = 8, about 89,000
   cells in synthesis against the specification's estimate of 82,000.
 * The SRAM macro has no layout in the kit and only a typical timing view, so
   every figure on a path into or out of a macro is an estimate.
-* The static IR drop and the block's power are not yet analysed, and the
-  macro power of 3.0 mW is an estimate.
-* The bus plan gives planned layers and stations only. Its measured figures
-  need the routed database.
+* The static drop measured 2.41% on VDD and 2.48% on VSS at 245.9 mW
+  (run record "Sign-off"), an estimate because the macro power of 3.0 mW is
+  one.
+* The SRAM channel registers are not fenced into their channels, so 25
+  station rules of the bus plan are open (``runs/bus_plan.rst``).
 * The block's constraints count port budgets from the mean clock arrival
   through a procedure that the sign-off installation provides. The
   chip-level SDC must carry the same budgets as plain delays.
