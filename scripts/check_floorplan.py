@@ -325,7 +325,7 @@ def check_macros(design, masters):
     check("groups of 2 x 2 macros", not bad_groups, f"{SUBCARRIERS - len(bad_groups)} of {SUBCARRIERS} groups"
           + (f", not in two columns: {bad_groups}" if bad_groups else ""))
     check("macro pins face the inner channel", not bad_facing,
-          f"{32 - len(bad_facing)} of 32" + (f", {bad_facing[:2]}" if bad_facing else ""))
+          f"{4 * SUBCARRIERS - len(bad_facing)} of {4 * SUBCARRIERS}" + (f", {bad_facing[:2]}" if bad_facing else ""))
     if widths:
         check("inner channel width", all(CHANNEL[0] - TOLERANCE <= width <= CHANNEL[1] + TOLERANCE for width in widths),
               f"{min(widths):.3f} to {max(widths):.3f} um (allowed {CHANNEL[0]} to {CHANNEL[1]})")
