@@ -90,3 +90,9 @@ min = 640.0
 [[goal]]
 figure = "bench_out_peak_bits_per_cycle"
 min = 128.0
+
+# Outline, fixed at RTL freeze: 62% starting utilization of the frozen netlist
+# at SUBCARRIERS = 7 gives a 341.712 x 172.800 um die (59,047.8 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 59050.0
