@@ -147,8 +147,14 @@ early: $(EARLY_STAGE)
 equiv: $(EQUIV_STAGE)
 	$(call run_equivalence,$(EQUIV_NETLIST),$(RESULTS)/equiv)
 
+# The whole sign-off: the project's own checks first, then the sign-off
+# command, which records its figures in runs/signoff.csv.
+SIGNOFF_JOBS := 4
+
 signoff: finish views
-	signoff run signoff/$(DESIGN).toml
+	$(MAKE) check_floorplan scan_sim reset_sim
+	$(call own_check,check_bus_plan,$(MAKE) check_bus_plan)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record
 
 # Project checks on the placed design
 CHAIN_REPORT := $(RESULTS)/reports/3_place_scan_chains.txt
