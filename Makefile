@@ -95,15 +95,24 @@ EQUIV_NETLIST := $(or $(addprefix $(RESULTS)/,$(addsuffix .v,$(word 2,$(subst :,
 EARLY_STAGE := $(if $(filter place:%,$(REACHED)),place,$(if $(REACHED),floorplan,synth))
 EARLY_INPUT := $(if $(filter place:%,$(REACHED)),$(RESULTS)/3_place.def,$(if $(REACHED),$(RESULTS)/2_floorplan.def,$(NETLIST)))
 
-# Hand-off views of the finished block: a timing model per corner, each in a
-# session of its own, and with the slow one the LEF abstract, SPEF,
-# constraints and pin order. The GDS and netlist are 6_final.gds and .v.
+# Hand-off views of the finished block. Each corner's timing model is written
+# in a session of its own, and the slow session also writes the LEF abstract,
+# SPEF, each mode's SDC, the pin order and copies of the GDS and netlist.
 VIEW_CORNERS := slow typical fast
+VIEWS := $(RESULTS)/views
 
-views: $(RESULTS)/views/scd_top.lef
+views: $(VIEWS)/scd_top.lef
 
-$(RESULTS)/views/scd_top.lef: $(RESULTS)/6_final.odb flow/views.tcl
+$(VIEWS)/scd_top.lef: $(RESULTS)/6_final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(LOGS)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call run_layout,flow/views.tcl,views_$(corner));)
+
+# Read-back of the views in a top of one instance: pins against the pin plan,
+# and the SS model against the port budgets of the functional constraints
+.PHONY: check_views
+check_views: views
+	$(call run_layout,scripts/check_views.tcl,check_views)
+	@grep '^views:' $(LOGS)/check_views.log
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 picture: place
@@ -190,6 +199,10 @@ test_checks: place
 	$(if $(filter route:%,$(REACHED)),$(MAKE) $(BUS_PLAN) && python3 scripts/test_check_bus_plan.py runs/bus_plan.rst $(BUS_PLAN) doc/plan.rst)
 	python3 scripts/test_check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
 	python3 scripts/test_simulations.py $(RESULTS)/3_place.v $(RESULTS)/3_place.def $(CHAIN_REPORT)
+	mkdir -p $(RESULTS)/checks && sed -f tests/cases/views_pin_swapped.sed views/scd_top.lef > $(RESULTS)/checks/views_pin_swapped.lef \
+		&& ! VIEW_LEF=$(RESULTS)/checks/views_pin_swapped.lef VIEW_LIBERTY=views/scd_top_SS.lib VIEW_PINS=views/scd_top_pins.txt \
+		$(call run_layout,scripts/check_views.tcl,check_views_damaged) \
+		&& grep -q 'fr_data\[0\]: on the east edge' $(LOGS)/check_views_damaged.log
 
 clean:
 	rm -rf $(RESULTS) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early

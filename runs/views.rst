@@ -1,0 +1,234 @@
+Hand-off views
+==============
+
+The hand-off views were written from a finished layout (``6_final``, after
+the ECO stage) of the committed flow, and then read back in a top of one
+``scd_top`` instance. The views sessions ran ``flow/views.tcl`` once per
+corner with the environment of ``make views`` (4 threads), on a copy of that
+layout in a build folder of its own, and ``scripts/check_views.tcl`` ran the
+same way. Each session took 20 to
+36 seconds and at most 2.2 GB.
+
+What was built
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File in ``build/scd_top/views/``
+     - Size
+     - Content
+   * - ``scd_top.lef``
+     - 4.0 MB
+     - LEF abstract, 341.712 x 172.800 um, 2,765 signal pins
+   * - ``scd_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - 7.6, 7.7, 7.5 MB
+     - Timing model per corner, each from a session with that corner alone
+   * - ``scd_top_pins.txt``
+     - 0.14 MB
+     - Pin order: edge, pin, layer and centre of every signal pin
+   * - ``scd_top.spef``
+     - 101 MB
+     - Our own extraction, couplings grounded
+   * - ``scd_top_func.sdc``, ``scd_top_shift.sdc``
+     - 1.2 MB each
+     - Constraints of each mode as timed on the extracted layout
+   * - ``scd_top.gds``, ``scd_top.v``
+     - 190, 15 MB
+     - Copies of ``6_final.gds`` and the sign-off netlist ``6_final.v``
+
+The LEF abstract, the three Liberty files and the pin order are committed
+under ``views/``. Each begins with a comment saying that ``make views``
+generates it, and the sign-off configuration holds them equal to the built
+ones. A second run of all three sessions gave byte-identical files. The
+sign-off command's rebuilt check (``--only rebuilt``), run on a copy of the
+project whose build folder held these views, passed 5 of 5 items.
+
+Each session also logs the mean clock arrival at the registers, which is
+where the port budgets count from. These figures are without a port driver,
+as the models are. With the driver of the constraints the SS figure for
+``clk`` is 346.3 ps.
+
+======  ==========  ==========
+Corner  ``clk``     ``cfg_clk``
+======  ==========  ==========
+SS      321.0 ps    120.8 ps
+TT      238.6 ps    92.8 ps
+FF      191.6 ps    76.5 ps
+======  ==========  ==========
+
+What changed in the views script
+--------------------------------
+
+The earlier script extracted the layout but never handed the result to the
+timer, so its models had no wires. It also kept the constraints' ``set_driving_cell`` (a later
+``set_drive 0`` does not override a driving cell), so every arc counted the
+port driver, and it wrote only the functional SDC. The script now extracts
+with ``-for_timing``, times the model from a copy of the functional
+constraints without ``set_driving_cell`` (``build/scd_top/views_model_func.sdc``,
+made at run time), and writes each mode's SDC after extraction, with a
+scene of its own, from the full constraints.
+
+Both versions ran on the same layout. At SS, with zero input slew and the
+smallest load of each table:
+
+======================================  ==========  ==========
+Model figure at SS                      Before      After
+======================================  ==========  ==========
+``clk`` clock tree path, min and max    172, 228    302, 355
+``scan_out[11]`` clock-to-output, late  330         595
+``rx_in_data[315]`` setup               -0.6        -113.0
+======================================  ==========  ==========
+
+The model writer puts the block's derates into the setup and hold checks but
+not into the delays. A model written with the derates set to 1.0 had the same
+clock-to-output and clock tree tables and different checks. The integrating
+level must therefore derate the model's delays (``set_timing_derate
+-cell_delay``) as it does its own cells, and must not derate its checks
+again. The read-back does exactly that.
+
+Read-back
+---------
+
+``make check_views`` runs ``scripts/check_views.tcl``. It reads the platform's
+technology and cell LEFs with the block's abstract, writes a Verilog top
+with one ``scd_top`` instance and every port brought out, and links it with
+the SS model. It then checks that:
+
+* every signal pin has its shapes on one edge and one layer, and that edge
+  and layer are the pin plan's,
+* each edge holds its pins in the planned order, and ``rx_out`` leaves the
+  west edge at the height at which ``rx_in`` enters the east edge,
+* the pin order file, the abstract and the model list the same pins with the
+  same directions, edges, layers and centres, and
+* every port's budget in ``constraints/func.sdc`` is met by the model's arcs.
+
+The budgets are read by running the functional constraints in an
+interpreter whose commands only record clocks, drivers, loads, delays,
+bounds and derates at the ports. A command that it does not know stops the
+check. Because the budgets count from the mean clock arrival, which the
+model does not give, the check takes the model's own earliest and latest
+clock arrival, derated, and uses the end that is worse for each check.
+Its margins are therefore lower bounds.
+
+Pins of the abstract:
+
+=====  =====  =====
+Edge   Layer  Pins
+=====  =====  =====
+North  M5     645
+South  M5     945
+East   M4     528
+West   M4     647
+=====  =====  =====
+
+The west edge holds the 528 ``rx_out`` pins and the 119 register-port and
+scan pins. The check found 7 subcarrier ports, and no pin was off the plan.
+
+Margins at SS, with ``clk`` placed between 312.4 and 401.9 ps and
+``cfg_clk`` between 138.7 and 162.2 ps. The flat figures come from a
+session of the layout tool on the same layout at SS, with our own extraction
+and the functional constraints read after it, which is how the block's own
+budgets are timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 24 24 12 12
+
+   * - Port group
+     - Ports
+     - Setup, check (ps)
+     - Hold, check (ps)
+     - Setup, flat (ps)
+     - Hold, flat (ps)
+   * - Framer
+     - 643
+     - 119.9 (``fr_data[628]``)
+     - 39.2 (``fr_data[602]``)
+     - 152.1
+     - 51.7
+   * - Subcarrier requests
+     - 7
+     - 147.9 (``sc_req[2]``)
+     - 72.5 (``sc_req[5]``)
+     - 177.8
+     - 84.9
+   * - Subcarrier outputs
+     - 938
+     - 108.5 (``sc_sof[2]``)
+     - 2.6 (``sc_data[71]``)
+     - 135.0
+     - 44.8
+   * - Bus in
+     - 528
+     - 24.5 (``rx_in_data[315]``)
+     - 45.0 (``rx_in_data[123]``)
+     - 54.5
+     - 57.4
+   * - Bus out
+     - 528
+     - 100.9 (``rx_out_data[131]``)
+     - 4.9 (``rx_out_data[343]``)
+     - 127.3
+     - 48.6
+   * - Register-port inputs
+     - 50
+     - 4356.5 (``cfg_req``)
+     - 43.5 (``cfg_wdata[0]``)
+     - 4359.8
+     - 45.5
+   * - Register-port outputs
+     - 34
+     - 4349.6 (``cfg_rdata[20]``)
+     - 116.2 (``cfg_ack``)
+     - 4358.7
+     - 133.4
+   * - Scan inputs
+     - 16
+     - 83.3 (``scan_in[12]``)
+     - 27.2 (``scan_in[6]``)
+     - 115.6
+     - 36.3
+   * - Scan outputs
+     - 16
+     - 48.8 (``scan_out[11]``)
+     - 97.9 (``scan_out[1]``)
+     - 68.4
+     - 151.1
+
+Every margin of the check lies at or below the flat one. The bound costs
+most at output hold (about 42 ps against flat), because the neighbour is
+then assumed to capture at the latest derated arrival of any register. The
+framer group holds ``fr_data``, ``fr_valid``, ``fr_cal_start`` and
+``frame_strobe``. ``scan_en`` is held at 0 in this mode and has no arc.
+
+The check was seen to fail on four bad inputs:
+
+* the committed abstract with ``fr_data[0]`` and ``rx_in_data[0]`` traded
+  (``tests/cases/views_pin_swapped.sed``, run by ``make test_checks``):
+  5 failures, first ``fr_data[0]: on the east edge on M4, planned on the
+  north edge on M5``,
+* a copy of the functional constraints with the bus input delay raised from
+  407 to 480 ps: 502 failures, bus in at -48.5 ps,
+* a Liberty file that does not exist, and
+* constraints with one command more (``set_input_transition``).
+
+What was not read
+-----------------
+
+* The GDS and the netlist copies were not read by any top flow, and the SPEF
+  was not used by a top timing run.
+* Only the SS model was read back. The TT and FF models were written but
+  not compared with anything, so hold at FF, where the block's hold is
+  signed off, is not checked through the views.
+* The mode SDCs were written but not read back, and the shift budgets were
+  not compared with the model.
+* The reset inputs have model arcs, but their bound of one ``clk`` period
+  ignores clock latency, which the model's arcs have already taken off, so
+  the bound is not judged.
+* The model leaves out the exceptions between registers inside the block
+  (the register-port crossings), as its writer warns. They do not touch a
+  port.
+* Every figure on a path into or out of an SRAM macro rests on its
+  typical-only view and is an estimate.
