@@ -45,7 +45,7 @@
       "+test=cfg_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=slow_clock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -15,8 +15,9 @@ Tests are runs of the top-level testbench, named by what they check:
 'workload' (full-rate traffic), 'peak' (peak output and queue overflow),
 'frames' (boundaries, pilots and commits), 'swap' (remaps in traffic),
 'registers' (register map and refusals), 'calendar' (alignment and a sparse
-map), 'zeros' (payload equal to the fill word), 'core_reset', 'cfg_reset' and
-'random'. All of them also check the pass-through bit-exact at two cycles and
+map), 'zeros' (payload equal to the fill word), 'core_reset', 'cfg_reset',
+'slow_clock' (map writes around register-port resets with ``clk`` at 2.5 ns)
+and 'random'. All of them also check the pass-through bit-exact at two cycles and
 the request-to-data latency of each word. Gate-level bench runs are the same
 runs on the synthesized and routed netlists, started from random register
 states. Runs are the run records in ``runs/``.

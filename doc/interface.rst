@@ -195,6 +195,12 @@ are asynchronous. The block has two modes.
      - 10 ns
      - 1
 
+The periods in the table are the fastest that the block is built for. The
+function in this document holds at any slower ``clk`` as well (during
+bring-up, for example) and at any ratio between the two clocks, because no
+behaviour counts time in anything but cycles of its own clock and every
+crossing is a handshake.
+
 Everything in this document applies to ``func``. In ``shift`` the scan chains
 shift and the function is undefined. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 ``cfg_clk``. The RTL does not read ``scan_in`` and ties ``scan_out`` low,

@@ -3,6 +3,7 @@ module scd_tb;
   import scd_model_pkg::*;
 
   // Clocks
+  localparam real SLOW_PERIOD_NS = 2.5;
   real period_ns;
   logic clk;
   logic cfg_clk;
@@ -10,8 +11,14 @@ module scd_tb;
   longint cfg_cycle;
 
   initial begin
+    string name;
     period_ns = 0.7407;
     void'($value$plusargs("period_ns=%f", period_ns));
+
+    // The slow_clock run sets its own clk period and ignores +period_ns, which every
+    // run is given with the func period.
+    if ($value$plusargs("test=%s", name) && name == "slow_clock")
+      period_ns = SLOW_PERIOD_NS;
     clk = 1'b0;
     forever begin
       #(period_ns / 2.0);

@@ -889,6 +889,66 @@ task automatic test_cfg_reset();
   read_status_all();
 endtask
 
+// Register-port reset pattern with clk slowed to a bring-up period. At 2.5 ns a MAP write
+// presented in the first cycle after a reset starts about 13 clk cycles after the write
+// that the reset caught, where the func period keeps them at least 33 cycles apart.
+task automatic test_slow_clock();
+  realtime first_rise;
+  realtime measured;
+  int plan [SLOTS];
+  int all [$];
+  int targets [$];
+  int active;
+  int shadow;
+  logic [31:0] rdata;
+
+  @(posedge clk);
+  first_rise = $realtime;
+  @(posedge clk);
+  measured = $realtime - first_rise;
+  $display("clk period %0.4f ns", measured);
+  if (measured < SLOW_PERIOD_NS - 0.001 || measured > SLOW_PERIOD_NS + 0.001)
+    fail($sformatf("clk period %0.4f ns, expected %0.4f ns", measured, SLOW_PERIOD_NS));
+
+  configure_traffic(5);
+  cfg_read(ADDR_SWAP, rdata);
+  active = rdata[0];
+  shadow = 1 - active;
+  subcarrier_list(all);
+  partial_map(plan, 12, all);
+  load_map(shadow, plan);
+  for (int i = 100; i < 120; i++)
+    if (plan[i] >= 0)
+      targets.push_back(i);
+  wait_cycles(300);
+
+  // The read sets the map read address inside a full row of the active bank. The write
+  // to that entry is refused and caught by a reset, and the next write, presented in the
+  // first cycle after the reset, frees one entry of the shadow bank.
+  for (int delay = 1; delay <= 6; delay++) begin
+    int slot = 40 + delay;
+    cfg_read(map_addr(active, slot), rdata);
+    cfg_post(1'b1, map_addr(active, slot), 32'h100 | 32'(delay % SUBCARRIERS), 1);
+    while (!cfg_outstanding)
+      @(negedge cfg_clk);
+    repeat (delay - 1) @(negedge cfg_clk);
+    cfg_post(1'b1, map_addr(shadow, targets[delay - 1]), 32'h0, 1);
+    reset_cfg(1);
+    while (cfg_completed < cfg_issued)
+      @(negedge cfg_clk);
+    bench_map[shadow][targets[delay - 1]] = -1;
+  end
+
+  // Both banks read back, then traffic through the changed bank
+  for (int bank = 0; bank < 2; bank++)
+    for (int i = 0; i < SLOTS; i++)
+      cfg_read(map_addr(bank, i), rdata);
+  swap_to(shadow);
+  wait_cycles(400);
+  drain();
+  read_status_all();
+endtask
+
 // Random mix of maps, swaps, commits, frames and requests
 task automatic test_random();
   int plan [SLOTS];
@@ -946,6 +1006,7 @@ task automatic run_test(string name);
     "zeros": test_zeros();
     "core_reset": test_core_reset();
     "cfg_reset": test_cfg_reset();
+    "slow_clock": test_slow_clock();
     "random": test_random();
     default: fail($sformatf("unknown run %s", name));
   endcase
