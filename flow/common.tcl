@@ -56,6 +56,18 @@ source $platform/setRC.tcl
 # the platform's clock figure.
 set_wire_rc -clock -layer M5
 
+# Parasitics of the routed wires
+# Every corner reads the same extraction. Sign-off also extracts once and
+# times SS, TT and FF on that one file.
+proc read_extracted_parasitics {spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Cells that repair must not choose, as in synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*}
 

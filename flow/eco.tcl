@@ -20,19 +20,16 @@ if {[info exists ::env(ECO_PARASITICS)]} {
   read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
   read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/5_eco_before.spef
-  foreach corner $corners {
-    read_spef -corner $corner $results/5_eco_before.spef
-  }
+  read_extracted_parasitics $results/5_eco_before.spef
 }
 write_stage_summary 5_eco_before
 
-# With sign-off's own parasitics a hold margin of 1 ps is enough. Our own
-# extraction read one end +4.4 ps where sign-off read -1.1 ps, and another,
-# at 8 subcarriers, +4.3 ps where sign-off read -7.5 ps, so with it the ECO
-# pads every end below 12 ps.
-set hold_margin [expr {[info exists ::env(ECO_PARASITICS)] ? 1 : 12}]
+# With sign-off's own parasitics a hold margin of 1 ps is enough, because
+# our timer then reads hold at most 0.9 ps above sign-off's. Our own
+# extraction gives the wires more capacitance and read hold up to 9.4 ps
+# above sign-off's, at SRAM write-data ends, so with it the ECO pads every
+# end below 10.5 ps.
+set hold_margin [expr {[info exists ::env(ECO_PARASITICS)] ? 1 : 10.5}]
 
 # Cells and connections as they stand before the repair
 proc connections {net} {
@@ -115,11 +112,7 @@ write_def $results/5_eco.def
 write_verilog $results/5_eco.v
 
 # Timing after the ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $results/5_eco.spef
-}
+read_extracted_parasitics $results/5_eco.spef
 write_stage_summary 5_eco
 
 # Router violations of the ECO's route

@@ -78,11 +78,7 @@ close $report
 set antennas [check_antennas -report_file $reports/5_route_antennas.txt]
 
 # Timing on extracted wires at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
-foreach corner $corners {
-  read_spef -corner $corner $results/5_route.spef
-}
+read_extracted_parasitics $results/5_route.spef
 write_stage_summary 5_route
 set summary [open $reports/5_route_summary.txt a]
 puts $summary "router_violations $violations"
