@@ -13,14 +13,37 @@ set_placement_padding -masters {AO332x*} -left 1 -right 1
 
 # First placement, for the order of the chains
 global_placement -density $placement_density
+source flow/channel_registers.tcl
+source flow/band_stations.tcl
 source flow/scan_stitch.tcl
 
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -incremental -density $placement_density
+foreach register $band_registers {
+  $register setPlacementStatus PLACED
+}
+
+# Station registers that this placement moved out of their bands go back
+source flow/band_stations.tcl
+foreach register $band_registers {
+  $register setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+
+# Stations that legalization pushed back into a channel
+source flow/band_stations.tcl
+if {[llength $band_registers] > 0} {
+  foreach register $band_registers {
+    $register setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+foreach register $channel_registers {
+  $register setPlacementStatus PLACED
+}
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
