@@ -38,7 +38,7 @@ export DESIGN THREADS SUBCARRIERS RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIF
 include tools/make.mk
 
 .PHONY: all synth floorplan place cts route eco finish views picture ci early equiv signoff clean FORCE \
-	check_floorplan scan_sim reset_sim test_checks gates bus_plan check_bus_plan
+	check_floorplan scan_sim reset_sim test_checks gates bus_plan check_bus_plan hold_correlation
 FORCE:
 
 all: finish
@@ -161,9 +161,17 @@ equiv: $(EQUIV_STAGE)
 SIGNOFF_JOBS := 4
 
 signoff: finish views
-	$(MAKE) check_floorplan scan_sim reset_sim
+	$(MAKE) check_floorplan scan_sim reset_sim check_views
 	$(call own_check,check_bus_plan,$(MAKE) check_bus_plan)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record
+
+# Hold at FF on the flow's own extraction beside sign-off's, on the finished
+# layout and a sign-off run of it (SIGNOFF_RUN)
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+
+hold_correlation: finish
+	HOLD_SIGNOFF_SPEF=$(SIGNOFF_RUN)/parasitics/FF.spef $(call run_layout,scripts/hold_correlation.tcl,hold_correlation)
+	python3 scripts/hold_correlation.py $(RESULTS)/reports/hold_correlation $(SIGNOFF_RUN)/timing/func/FF/sta.tsv
 
 # Project checks on the placed design
 CHAIN_REPORT := $(RESULTS)/reports/3_place_scan_chains.txt
@@ -177,15 +185,17 @@ scan_sim: place
 reset_sim:
 	python3 scripts/reset_sim.py --work $(RESULTS)/checks/reset_x
 
-# Bus plan measured on the routed design
+# Bus plan measured on the routed design after its ECO, which the finish
+# stage only fills
 BUS_PLAN := $(RESULTS)/reports/bus_plan.json
+BUS_PLAN_INPUTS := BUS_PLAN_LAYOUT=$(RESULTS)/5_eco.def BUS_PLAN_PARASITICS=$(RESULTS)/5_eco.spef
 
-$(BUS_PLAN): $(RESULTS)/5_route.odb scripts/bus_plan.tcl $(SDC_FUNC)
-	$(call run_layout,scripts/bus_plan.tcl,bus_plan)
+$(BUS_PLAN): $(RESULTS)/5_eco.odb scripts/bus_plan.tcl $(SDC_FUNC)
+	$(BUS_PLAN_INPUTS) $(call run_layout,scripts/bus_plan.tcl,bus_plan)
 
 # Rewrites the committed bus plan from the present routed design
-bus_plan: route
-	BUS_PLAN_RECORD=runs/bus_plan.rst $(call run_layout,scripts/bus_plan.tcl,bus_plan)
+bus_plan: eco
+	$(BUS_PLAN_INPUTS) BUS_PLAN_RECORD=runs/bus_plan.rst $(call run_layout,scripts/bus_plan.tcl,bus_plan)
 
 # The committed bus plan must match the routed design and the plan's rules
 check_bus_plan: $(BUS_PLAN)

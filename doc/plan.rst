@@ -563,6 +563,23 @@ use M4 and M6, and vertical runs M5 and M7.
      - 280 um
      - M5 to M7, north centre to the south band
      - Pin register, centre register, 7 leaf registers
+   * - Subcarrier output
+     - 7 x 134
+     - 30 um
+     - M2 to M5 inside the south band, down to the pins
+     - Builder output register above its pins
+   * - Register port
+     - 50
+     - 340 um
+     - M4 and M6 along the bands from the west edge
+     - Port registers at the west pins, register file, slot map and
+       builders
+   * - Scan wiring
+     - 16
+     - 470 um
+     - M2 to M7
+     - Chain flops in 15 stripes west to east, a scan_en buffer per chain
+       and per 32 flops
 
 The write bus carries the packer's 256-bit word with its padding flag and
 valid bit. The read bus carries the four 64-bit read registers with the
@@ -574,6 +591,17 @@ repeater count and worst stage slack at SS, measured on the routed
 database. Over the field, the pass-through takes 528 of about 1,375 M6 tracks
 in 88 um, and each of a group's two vertical buses takes 258 of about 1,500
 M5 and M7 tracks in its 44 um, before the straps.
+
+The register port's row counts its input pins (``cfg_req``, ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata``). Its answer pins, the slot-map writes into
+the input stage and the 400 setting bits that each builder reads are further
+stages of the same bus, and the farthest of these sets its length. The scan
+row counts the chains. Its stages run from ``scan_in`` to the first flop of
+each chain and from the last flop to ``scan_out``, and they include every
+chain link over 100 um and the ``scan_en`` tree, which has no timing in the
+functional mode. The run records also follow every pin of each macro to its
+first register, so that the SRAM read and write rows under Timing budgets
+are checked on the routed design.
 
 
 Power grid and IR drop

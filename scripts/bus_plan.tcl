@@ -62,7 +62,7 @@ proc cell_kind {master} {
       set kind macro
     } elseif {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $name]} {
       set kind register
-    } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $name]} {
       set kind repeater
     } else {
       set kind logic
@@ -104,6 +104,15 @@ proc figure {value format missing} {
     return $missing
   }
   format $format $value
+}
+
+# Slack of a stage or bus in the record: a figure, "untimed" where it has no
+# timing in this mode, or "none" where timing is missing
+proc slack_text {record} {
+  if {[dict get $record slack] eq {} && ![dict get $record timed]} {
+    return untimed
+  }
+  figure [dict get $record slack] %.1f none
 }
 
 # Names
@@ -461,18 +470,24 @@ proc timing_objects {kind members pin} {
   if {$pin eq ""} {
     return [get_cells $names]
   }
+  set pin_names [list $pin]
+  if {$pin eq "D"} {
+    set pin_names {D ENA}
+  }
   set pins {}
   foreach name $names {
-    lappend pins {*}[get_pins -quiet [list $name/D $name/ENA]]
+    foreach pin_name $pin_names {
+      lappend pins {*}[get_pins -quiet $name/$pin_name]
+    }
   }
   return $pins
 }
 
 # Worst setup slack from one station to the other, in ps
-proc worst_slack {launch_kind launch capture_kind capture} {
+proc worst_slack {launch_kind launch capture_kind capture {pin D}} {
   set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 \
     -from [timing_objects $launch_kind $launch ""] \
-    -to [timing_objects $capture_kind $capture D]]
+    -to [timing_objects $capture_kind $capture $pin]]
   set worst {}
   foreach end $ends {
     set slack [expr {[$end slack] * 1e12}]
@@ -578,14 +593,229 @@ proc measure_stage {label launch_label launch_kind launch_patterns capture_label
     launch $launch_station capture $capture_station \
     repeaters $repeaters hold_buffers $hold_buffers repeater_regions [regions $repeater_points] \
     logic_cells [dict size $logic] nets $nets \
-    slack [worst_slack $launch_kind $bits $capture_kind $capture]
+    slack [worst_slack $launch_kind $bits $capture_kind $capture] timed 1
+}
+
+proc manhattan {from to} {
+  expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
+}
+
+# Record of a stage given as launch and capture pairs, with the repeaters
+# and nets between them
+proc link_stage {label launch_label capture_label pairs repeaters nets slack timed} {
+  set launch [dict create]
+  set capture [dict create]
+  set longest 0.0
+  foreach pair $pairs {
+    lassign $pair from to
+    dict set launch [$from getName] $from
+    dict set capture [$to getName] $to
+    set longest [expr {max($longest, [manhattan [centre $from] [centre $to]])}]
+  }
+  set launch_points {}
+  foreach member [dict values $launch] {
+    lappend launch_points [centre $member]
+  }
+  set capture_points {}
+  foreach member [dict values $capture] {
+    lappend capture_points [centre $member]
+  }
+  set launch_station [station $launch_label $launch_points]
+  set capture_station [station $capture_label $capture_points]
+  lassign [dict get $launch_station centroid] x0 y0
+  lassign [dict get $capture_station centroid] x1 y1
+
+  set names {}
+  set hold_buffers 0
+  set repeater_points {}
+  foreach inst $repeaters {
+    lappend names [$inst getName]
+    lappend repeater_points [centre $inst]
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+    }
+  }
+  dict create label $label bits [dict size $launch] bit_names [dict keys $launch] \
+    span [expr {hypot($x1 - $x0, $y1 - $y0)}] longest $longest \
+    launch $launch_station capture $capture_station \
+    repeaters $names hold_buffers $hold_buffers repeater_regions [regions $repeater_points] \
+    logic_cells [llength $repeaters] nets $nets slack $slack timed $timed
+}
+
+# Scan connections
+# Each SI pin and each scan_out pin is traced back through repeaters to the
+# flop or scan_in pin that drives it.
+proc scan_source {net} {
+  set repeaters {}
+  set nets [dict create]
+  for {set step 0} {$step < 50} {incr step} {
+    dict set nets [$net getName] $net
+    set drivers {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend drivers $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "bus plan: scan net [$net getName] has [llength $drivers] drivers"
+    }
+    set driver [lindex $drivers 0]
+    if {[string match *dbBTerm* $driver] || [cell_kind [$driver getMaster]] eq "register"} {
+      return [list $driver $repeaters $nets]
+    }
+    if {[cell_kind [$driver getMaster]] ne "repeater"} {
+      error "bus plan: scan net [$net getName] is driven by [member_name $driver], neither a repeater nor a register"
+    }
+    lappend repeaters $driver
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "bus plan: scan repeater [member_name $driver] has [llength $inputs] inputs"
+    }
+    set net [lindex $inputs 0]
+  }
+  error "bus plan: no scan source within 50 cells of net [$net getName]"
+}
+
+set scan_inputs {}
+set scan_links {}
+set scan_outputs {}
+set scan_flops 0
+foreach inst $inst_handles {
+  if {[cell_kind [$inst getMaster]] ne "register"} {
+    continue
+  }
+  set pin [$inst findITerm SI]
+  if {$pin eq "NULL"} {
+    continue
+  }
+  incr scan_flops
+  if {[$pin getNet] eq "NULL"} {
+    error "bus plan: scan flop [member_name $inst] has no SI connection"
+  }
+  lassign [scan_source [$pin getNet]] source repeaters nets
+  if {[string match *dbBTerm* $source]} {
+    lappend scan_inputs [list $source $inst $repeaters $nets]
+  } else {
+    lappend scan_links [list $source $inst $repeaters $nets]
+  }
+}
+foreach bterm [find_members port {scan_out*}] {
+  if {[$bterm getNet] eq "NULL"} {
+    error "bus plan: [$bterm getName] is not connected"
+  }
+  lassign [scan_source [$bterm getNet]] source repeaters nets
+  lappend scan_outputs [list $source $bterm $repeaters $nets]
+}
+set longest_link 0.0
+foreach link $scan_links {
+  set longest_link [expr {max($longest_link, [manhattan [centre [lindex $link 0]] [centre [lindex $link 1]]])}]
+}
+puts [format "bus plan: %d scan flops, %d chains in and %d out, %d links, longest link %.1f um" \
+  $scan_flops [llength $scan_inputs] [llength $scan_outputs] [llength $scan_links] $longest_link]
+
+# The scan_en tree, from its pin through repeaters to every enable pin
+proc enable_tree {bterm} {
+  set sinks {}
+  set repeaters {}
+  set nets [dict create]
+  set queue [list [$bterm getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lreplace $queue end end]
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      switch [cell_kind [$inst getMaster]] {
+        repeater {
+          lappend repeaters $inst
+          lappend queue {*}[output_nets $inst]
+        }
+        register {
+          lappend sinks [list $bterm $inst]
+        }
+        default {
+          error "bus plan: scan_en reaches [member_name $inst], neither a repeater nor a register"
+        }
+      }
+    }
+  }
+  list $sinks $repeaters $nets
+}
+
+# One stage of the scan wiring. Only links longer than the bus threshold
+# are listed, so that stage is left out when there are none.
+proc scan_stage {label part} {
+  global scan_inputs scan_links scan_outputs required_length block
+  switch $part {
+    inputs {
+      set links $scan_inputs
+      set names {"scan_in pins" "first flops"}
+    }
+    outputs {
+      set links $scan_outputs
+      set names {"last flops" "scan_out pins"}
+    }
+    links {
+      set links {}
+      foreach link $scan_links {
+        if {[manhattan [centre [lindex $link 0]] [centre [lindex $link 1]]] > $required_length} {
+          lappend links $link
+        }
+      }
+      if {[llength $links] == 0} {
+        return {}
+      }
+      set names {"link launch flops" "link capture flops"}
+    }
+    enable {
+      lassign [enable_tree [$block findBTerm scan_en]] pairs repeaters nets
+      set worst {}
+      foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -from [get_ports scan_en]] {
+        set worst [expr {[$end slack] * 1e12}]
+      }
+      return [link_stage $label "scan_en pin" "enabled flops and gates" $pairs $repeaters $nets $worst [expr {$worst ne {}}]]
+    }
+  }
+  set pairs {}
+  set repeaters {}
+  set nets [dict create]
+  set launch {}
+  set capture {}
+  foreach link $links {
+    lassign $link from to link_repeaters link_nets
+    lappend pairs [list $from $to]
+    lappend launch $from
+    lappend capture $to
+    lappend repeaters {*}$link_repeaters
+    set nets [dict merge $nets $link_nets]
+  }
+  if {$part eq "outputs"} {
+    set slack [worst_slack register $launch port $capture]
+  } else {
+    set slack [worst_slack [expr {$part eq "inputs" ? "port" : "register"}] $launch register $capture SI]
+  }
+  link_stage $label {*}$names $pairs $repeaters $nets $slack 1
 }
 
 # Buses
 # Each bus: key, name, whether each subcarrier has its own copy, stages.
 # Each stage: whether it is measured once or per subcarrier, its label,
 # then the launch and capture stations as label, "port" or "register", and
-# name patterns. %s stands for the subcarrier.
+# name patterns. %s stands for the subcarrier. A scan stage gives only its
+# label and part.
 set buses {
   {passthru "Pass-through" one {
     {one "rx_in to stage 1" "rx_in pins" port {rx_in_*} "stage 1" register {u_passthru.stage1_*}}
@@ -607,6 +837,22 @@ set buses {
     {one "pin register to centre" "pin register" register {u_strobe.pin_strobe*} "centre register" register {u_strobe.boundary*}}
     {each "centre to leaf %s" "centre register" register {u_strobe.boundary*} "leaf register %s" register {u_strobe.leaf[%s]*}}
   }}
+  {output "Subcarrier output" each {
+    {each "builder %s to pins" "output registers %s" register {g_sc[%s].u_build.output_*} "subcarrier %s pins" port {sc_valid[*] sc_sof[*] sc_fill[*] sc_data[*]}}
+  }}
+  {config "Register port" one {
+    {one "cfg pins to port registers" "cfg input pins" port {cfg_req cfg_we cfg_addr* cfg_wdata*} "port registers" register {u_regs.*}}
+    {one "port registers to cfg pins" "answer registers" register {u_regs.*} "cfg output pins" port {cfg_ack cfg_err cfg_rdata*}}
+    {one "register file to input stage" "map registers" register {u_regs.*} "input stage" register {u_input.*}}
+    {each "register file to builder %s" "settings registers" register {u_regs.*} "builder %s" register {g_sc[%s].u_build.*}}
+    {one "units to register file" "status sources" register {u_input.* u_strobe.* g_sc[*].u_pack.* g_sc[*].u_queue.* g_sc[*].u_build.*} "status registers" register {u_regs.*}}
+  }}
+  {scan "Scan wiring" one {
+    {scan "scan_in to first flops" inputs}
+    {scan "last flops to scan_out" outputs}
+    {scan "chain links over 100 um" links}
+    {scan "scan_en tree" enable}
+  }}
 }
 
 # A bus is in the plan when a bit runs further than this between stations.
@@ -619,25 +865,36 @@ foreach bus $buses {
   set stage_index 0
   foreach stage $stages {
     lassign $stage copies label launch_label launch_kind launch_patterns capture_label capture_kind capture_patterns
-    set indices {{}}
-    if {$copies eq "each"} {
-      set indices {}
+    set made {}
+    if {$copies eq "scan"} {
+      set made [list {} [scan_stage $label $launch_label]]
+    }
+    set indices {}
+    if {$copies eq "one"} {
+      set indices {{}}
+    } elseif {$copies eq "each"} {
       for {set s 0} {$s < $subcarriers} {incr s} {
         lappend indices $s
       }
     }
     foreach s $indices {
       set fill [list %s $s]
-      set record [measure_stage [string map $fill $label] \
+      lappend made $s [measure_stage [string map $fill $label] \
         [string map $fill $launch_label] $launch_kind [string map $fill $launch_patterns] \
         [string map $fill $capture_label] $capture_kind [string map $fill $capture_patterns]]
+    }
+    foreach {s record} $made {
+      if {$record eq {}} {
+        puts "bus plan: $title, $label: none"
+        continue
+      }
       dict set record layers [net_layers [dict get $record nets]]
       dict set record stage $stage_index
       dict set record copy $s
       lappend records $record
       puts [format "bus plan: %s, %s: %d bits, longest %.1f um, %d repeaters, slack %s ps" $title \
         [dict get $record label] [dict get $record bits] [dict get $record longest] \
-        [llength [dict get $record repeaters]] [figure [dict get $record slack] %.1f none]]
+        [llength [dict get $record repeaters]] [slack_text $record]]
     }
     incr stage_index
   }
@@ -651,7 +908,9 @@ foreach bus $buses {
   set hold_buffers 0
   set longest 0.0
   set worst {}
+  set timed 0
   foreach record $records {
+    set timed [expr {$timed || [dict get $record timed]}]
     if {[dict get $record stage] == 0} {
       foreach name [dict get $record bit_names] {
         dict set first_bits $name 1
@@ -679,7 +938,7 @@ foreach bus $buses {
   }
   lappend measured [dict create key $key title $title copies $bus_copies bits $bits records $records \
     layers [net_layers $nets] repeaters [dict size $repeaters] hold_buffers $hold_buffers \
-    longest $longest slack $worst]
+    longest $longest slack $worst timed $timed]
 }
 
 # Pass-through latency
@@ -784,9 +1043,179 @@ foreach bterm [find_members port {rx_in_*}] {
 }
 puts "bus plan: pass-through, $two_stage_bits of $passthru_bits bits with two register stages, $own_pin_bits on their own rx_out bit"
 
+# Macro paths
+# Every path from each rd_out pin forward, and from each input pin back, is
+# followed to the first register. Levels count the cells on a path, logic
+# cells apart from buffers and inverters.
+proc net_length {net} {
+  global net_lengths
+  set name [$net getName]
+  if {![dict exists $net_lengths $name]} {
+    dict set net_lengths $name [layer_lengths $net]
+  }
+  set total 0
+  foreach length [dict values [dict get $net_lengths $name]] {
+    incr total $length
+  }
+  micron $total
+}
+
+# Ends of the paths from a net: the register, macro or port, with the logic
+# and repeater levels and the wire length on the way
+proc path_ends {net direction logic repeaters wire} {
+  global path_steps
+  if {[incr path_steps] > 100000} {
+    error "bus plan: more than 100000 path steps from one macro pin"
+  }
+  set wire [expr {$wire + [net_length $net]}]
+  set ends {}
+  foreach bterm [$net getBTerms] {
+    if {($direction eq "forward") == ([$bterm getIoType] eq "OUTPUT")} {
+      lappend ends [list $bterm $logic $repeaters $wire]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [cell_kind [$inst getMaster]]
+    if {$kind eq "macro" || ($kind eq "register" && ($direction eq "backward" || [is_data_pin $iterm]))} {
+      lappend ends [list $inst $logic $repeaters $wire]
+      continue
+    }
+    if {$kind eq "register"} {
+      continue
+    }
+    set next_logic [expr {$logic + ($kind eq "logic")}]
+    set next_repeaters [expr {$repeaters + ($kind eq "repeater")}]
+    set nets {}
+    if {$direction eq "forward"} {
+      set nets [output_nets $inst]
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+    foreach next $nets {
+      lappend ends {*}[path_ends $next $direction $next_logic $next_repeaters $wire]
+    }
+  }
+  return $ends
+}
+
+# Pin groups: label, direction, then each pin pattern with the register
+# station that should end its paths. %m stands for the bank.
+set pin_groups {
+  {rd_out forward {rd_out* g_bank[%m].read_data*}}
+  {wd_in backward {wd_in* g_bank[%m].write_data*}}
+  {addr_in backward {addr_in* sram_address*}}
+  {ce_in/we_in backward {ce_in sram_enable* we_in sram_write*}}
+}
+
+proc macro_group {inst queue bank group} {
+  global path_steps
+  lassign $group label direction stations
+  set name [member_name $inst]
+  set pins 0
+  set bits 0
+  set open 0
+  set registers [dict create]
+  set outside [dict create]
+  set logic 0
+  set repeaters 0
+  set wire 0.0
+  set distance 0.0
+  set timing_pins {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set station {}
+    foreach {pattern register} $stations {
+      if {[string match [glob_pattern $pattern] $pin]} {
+        set station "g_sc\[$queue\].u_queue.[string map [list %m $bank] $register]"
+      }
+    }
+    if {$station eq {}} {
+      continue
+    }
+    incr pins
+    lappend timing_pins $name/$pin
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr bits
+    set path_steps 0
+    set point [lmap value [lrange [$iterm getAvgXY] 1 2] {micron $value}]
+    set ends [path_ends [$iterm getNet] $direction 0 0 0.0]
+    if {[llength $ends] == 0} {
+      incr open
+    }
+    foreach end $ends {
+      lassign $end target end_logic end_repeaters end_wire
+      set target_name [member_name $target]
+      dict set registers $target_name 1
+      if {![string match [glob_pattern $station] $target_name]} {
+        dict set outside $target_name 1
+      }
+      set logic [expr {max($logic, $end_logic)}]
+      set repeaters [expr {max($repeaters, $end_repeaters)}]
+      set wire [expr {max($wire, $end_wire)}]
+      set distance [expr {max($distance, [manhattan $point [centre $target]])}]
+    }
+  }
+
+  if {$direction eq "forward"} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -from [get_cells $name]]
+  } else {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -to [get_pins $timing_pins]]
+  }
+  set slack {}
+  foreach path $paths {
+    set value [expr {[$path slack] * 1e12}]
+    if {$slack eq {} || $value < $slack} {
+      set slack $value
+    }
+  }
+  dict create label $label pins $pins bits $bits open $open registers [dict size $registers] \
+    outside [dict keys $outside] logic $logic repeaters $repeaters wire $wire distance $distance slack $slack
+}
+
+set macros {}
+foreach inst $inst_handles {
+  if {[cell_kind [$inst getMaster]] ne "macro"} {
+    continue
+  }
+  set name [member_name $inst]
+  if {![regexp {^g_sc\[(\d+)\]\.u_queue\.g_bank\[(\d+)\]\.u_sram\.u_macro$} $name -> queue bank]} {
+    error "bus plan: macro $name is not a queue bank"
+  }
+  lappend macros [list $queue $bank $inst]
+}
+set macros [lsort -integer -index 0 [lsort -integer -index 1 $macros]]
+set macro_paths {}
+foreach macro $macros {
+  lassign $macro queue bank inst
+  set macro_groups {}
+  foreach group $pin_groups {
+    set result [macro_group $inst $queue $bank $group]
+    lappend macro_groups $result
+    puts [format "bus plan: %s %s: %d of %d pins, %d logic and %d repeater levels, wire %.1f um, distance %.1f um, slack %s ps" \
+      [member_name $inst] [dict get $result label] [dict get $result bits] [dict get $result pins] \
+      [dict get $result logic] [dict get $result repeaters] [dict get $result wire] [dict get $result distance] \
+      [figure [dict get $result slack] %.1f none]]
+  }
+  lappend macro_paths [dict create name [member_name $inst] queue $queue bank $bank groups $macro_groups]
+}
+
 # Machine-readable copy
 proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\" \n \\n} $text]\""
+}
+
+proc json_bool {value} {
+  expr {$value ? "true" : "false"}
 }
 
 proc json_numbers {values format} {
@@ -833,6 +1262,7 @@ foreach bus $measured {
 \"layers_um\": [json_layers [dict get $record layers]],\
 \"repeaters\": [llength [dict get $record repeaters]], \"hold_buffers\": [dict get $record hold_buffers],\
 \"logic_cells\": [dict get $record logic_cells], \"slack_ps\": [figure [dict get $record slack] %.1f null],\
+\"timed\": [json_bool [dict get $record timed]],\
 \"launch\": [json_station [dict get $record launch]], \"capture\": [json_station [dict get $record capture]],\
 \"repeater_regions\": [json_regions [dict get $record repeater_regions]]}"
   }
@@ -841,7 +1271,26 @@ foreach bus $measured {
 \"longest_um\": [format %.1f [dict get $bus longest]], \"required\": [expr {[dict get $bus longest] > $required_length ? "true" : "false"}],\
 \"layers_um\": [json_layers [dict get $bus layers]], \"repeaters\": [dict get $bus repeaters],\
 \"hold_buffers\": [dict get $bus hold_buffers], \"slack_ps\": [figure [dict get $bus slack] %.1f null],\
+\"timed\": [json_bool [dict get $bus timed]],\
 \"stages\": \[\n[join $stage_items ",\n"]\n  \]}"
+}
+set macro_items {}
+foreach macro $macro_paths {
+  set pin_items {}
+  foreach group [dict get $macro groups] {
+    set outside_items {}
+    foreach name [lrange [dict get $group outside] 0 9] {
+      lappend outside_items [json_string $name]
+    }
+    lappend pin_items "{\"pins\": [json_string [dict get $group label]], \"pin_count\": [dict get $group pins],\
+\"bits\": [dict get $group bits], \"open\": [dict get $group open], \"registers\": [dict get $group registers],\
+\"outside_count\": [llength [dict get $group outside]], \"outside\": \[[join $outside_items {, }]\],\
+\"logic_levels\": [dict get $group logic], \"buffer_levels\": [dict get $group repeaters],\
+\"wire_um\": [format %.1f [dict get $group wire]], \"distance_um\": [format %.1f [dict get $group distance]],\
+\"slack_ps\": [figure [dict get $group slack] %.1f null]}"
+  }
+  lappend macro_items "  {\"name\": [json_string [dict get $macro name]], \"subcarrier\": [dict get $macro queue],\
+\"bank\": [dict get $macro bank], \"groups\": \[\n    [join $pin_items ",\n    "]\n  \]}"
 }
 set fault_items {}
 foreach fault $passthru_faults {
@@ -864,6 +1313,10 @@ puts $out "{\"generator\": \"scripts/bus_plan.tcl\",
 \"faults\": \[[join [lrange $fault_items 0 19] {, }]\]},
 \"buses\": \[
 [join $bus_items ",\n"]
+\],
+\"scan\": {\"flops\": $scan_flops, \"links\": [llength $scan_links], \"longest_link_um\": [format %.1f $longest_link]},
+\"macros\": \[
+[join $macro_items ",\n"]
 \]}"
 close $out
 
@@ -917,13 +1370,13 @@ foreach bus $measured {
   lappend bus_rows [list $title $bits [format %.1f [dict get $bus longest]] \
     [expr {[dict get $bus longest] > $required_length ? "yes" : "no"}] \
     [layer_text [dict get $bus layers]] [dict get $bus repeaters] [dict get $bus hold_buffers] \
-    [figure [dict get $bus slack] %.1f none]]
+    [slack_text $bus]]
   foreach record [dict get $bus records] {
     set label [dict get $record label]
     lappend stage_rows [list $title $label [dict get $record bits] [format %.1f [dict get $record span]] \
       [format %.1f [dict get $record longest]] [layer_text [dict get $record layers]] \
       [llength [dict get $record repeaters]] [dict get $record hold_buffers] \
-      [figure [dict get $record slack] %.1f none]]
+      [slack_text $record]]
     foreach end {launch capture} {
       set station [dict get $record $end]
       lassign [dict get $station box] x0 y0 x1 y1
@@ -963,7 +1416,16 @@ Places are named by the queue group (0 at the west) and the part of the
 floorplan: north and south for the bands above and below the macro field,
 channel for a group's inner channel, macro for a macro column, gap for the
 gap east of a group, and west column and east column for the pass-through
-columns. A band position of west or east lies beyond the outer groups."
+columns. A band position of west or east lies beyond the outer groups.
+
+The scan wiring follows the stitched chains: each scan_in pin to the first
+flop of its chain, each last flop to its scan_out pin, and every link
+between consecutive flops that is longer than
+[format %.0f $required_length] um. The timer checks the SI pins in the
+functional mode too, so these stages have a slack. scan_en is held at 0 in
+that mode, so its tree (the pin, its buffers and the SE pins of every flop
+and clock gate) has no timing and is marked untimed. A slack of none means
+that the timer found no path where one was expected."
 puts $out "
 Buses
 -----
@@ -993,5 +1455,32 @@ reaches.
 "
 puts $out [csv_table "" {Bits {Two register stages} {On own rx_out bit}} \
   [list [list $passthru_bits $two_stage_bits $own_pin_bits]]]
+
+set macro_rows {}
+foreach macro $macro_paths {
+  foreach group [dict get $macro groups] {
+    lappend macro_rows [list [dict get $macro name] [dict get $group label] [dict get $group bits] \
+      [dict get $group registers] [llength [dict get $group outside]] [dict get $group logic] [dict get $group repeaters] \
+      [format %.1f [dict get $group wire]] [format %.1f [dict get $group distance]] \
+      [figure [dict get $group slack] %.1f none]]
+  }
+}
+puts $out "
+Macro paths
+-----------
+
+Each SRAM pin is followed to the first register: forward from every rd_out
+pin, and back from every wd_in, addr_in, ce_in and we_in pin. A row gives
+the worst over the pins of its group and all their paths. Logic levels
+count the cells other than buffers and inverters, and buffer levels the
+buffers and inverters. The wire is the routed length of every net on a
+path, summed, and the distance is the Manhattan distance from the macro
+pin to the register. Registers counts the first registers reached, and
+outside station those of them that are not the group's own read or write
+registers (read_data of the bank, write_data of the bank, sram_address,
+sram_enable and sram_write). Slack is the worst setup slack through the
+group's pins.
+"
+puts $out [csv_table "" {Macro Pins Bits Registers {Outside station} {Logic levels} {Buffer levels} {Longest wire} {Longest distance} Slack} $macro_rows]
 close $out
 puts "bus plan: wrote $record_file and $data_file"

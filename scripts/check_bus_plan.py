@@ -19,7 +19,11 @@ SECTIONS = {
     "Stations": ["Bus", "Stage", "End", "Station", "Members", "Box", "Centroid", "Places"],
     "Repeater places": ["Bus", "Stage", "Places"],
     "Pass-through latency": ["Bits", "Two register stages", "On own rx_out bit"],
+    "Macro paths": ["Macro", "Pins", "Bits", "Registers", "Outside station", "Logic levels", "Buffer levels",
+                    "Longest wire", "Longest distance", "Slack"],
 }
+BANKS = 4
+MACRO_PINS = {"rd_out": 64, "wd_in": 64, "addr_in": 8, "ce_in/we_in": 2}
 
 
 class ParseError(Exception):
@@ -95,7 +99,7 @@ def number(text, where):
 
 
 def slack_value(text, where):
-    return None if text == "none" else number(text, where)
+    return None if text in ("none", "untimed") else number(text, where)
 
 
 def layers(text, where):
@@ -139,10 +143,11 @@ def close_layers(recorded, measured):
     return recorded.keys() == measured.keys() and all(close_lengths(recorded[name], measured[name]) for name in measured)
 
 
-def close_slack(recorded, measured):
-    if recorded is None or measured is None:
-        return recorded is None and measured is None
-    return abs(recorded - measured) <= SLACK_TOLERANCE
+def close_slack(text, measured, timed, where):
+    if measured is None:
+        return text == ("none" if timed else "untimed")
+    recorded = slack_value(text, where)
+    return recorded is not None and abs(recorded - measured) <= SLACK_TOLERANCE
 
 
 def close_points(recorded, measured):
@@ -196,7 +201,7 @@ def compare(tables, measurement):
                 differences.append(f"repeaters {row['Repeaters']} against {bus['repeaters']}")
             if int(number(row["Hold buffers"], where)) != bus["hold_buffers"]:
                 differences.append(f"hold buffers {row['Hold buffers']} against {bus['hold_buffers']}")
-            if not close_slack(slack_value(row["Worst slack"], where), bus["slack_ps"]):
+            if not close_slack(row["Worst slack"], bus["slack_ps"], bus["timed"], where):
                 differences.append(f"worst slack {row['Worst slack']} against {bus['slack_ps']}")
             check(f"record matches bus {title}", not differences, "; ".join(differences) or "as measured")
 
@@ -222,7 +227,7 @@ def compare(tables, measurement):
                     differences.append(f"repeaters {row['Repeaters']} against {stage['repeaters']}")
                 if int(number(row["Hold buffers"], where)) != stage["hold_buffers"]:
                     differences.append(f"hold buffers {row['Hold buffers']} against {stage['hold_buffers']}")
-                if not close_slack(slack_value(row["Slack"], where), stage["slack_ps"]):
+                if not close_slack(row["Slack"], stage["slack_ps"], stage["timed"], where):
                     differences.append(f"slack {row['Slack']} against {stage['slack_ps']}")
                 check(f"record matches stage {title} / {label}", not differences,
                       "; ".join(differences) or "as measured")
@@ -270,6 +275,33 @@ def compare(tables, measurement):
                                 ("repeater", repeater_places, wanted_places)):
         extra = sorted(" / ".join(key) for key in rows if key not in wanted)
         check(f"record has no unmeasured {table} rows", not extra, ", ".join(extra) or "none")
+
+    macro_rows = keyed("Macro paths", ["Macro", "Pins"])
+    wanted_macro_rows = set()
+    for macro in measurement["macros"]:
+        for group in macro["groups"]:
+            key = (macro["name"], group["pins"])
+            wanted_macro_rows.add(key)
+            entry = macro_rows.get(key)
+            name = f"record matches macro path {macro['name']} / {group['pins']}"
+            if entry is None:
+                check(name, False, "no row in the macro table")
+                continue
+            line, row = entry
+            where = f"line {line}"
+            differences = []
+            for field, item in (("Bits", "bits"), ("Registers", "registers"), ("Outside station", "outside_count"),
+                                ("Logic levels", "logic_levels"), ("Buffer levels", "buffer_levels")):
+                if number(row[field], where) != group[item]:
+                    differences.append(f"{field.lower()} {row[field]} against {group[item]}")
+            for field, item in (("Longest wire", "wire_um"), ("Longest distance", "distance_um")):
+                if not close_lengths(number(row[field], where), group[item]):
+                    differences.append(f"{field.lower()} {row[field]} against {group[item]}")
+            if not close_slack(row["Slack"], group["slack_ps"], True, where):
+                differences.append(f"slack {row['Slack']} against {group['slack_ps']}")
+            check(name, not differences, "; ".join(differences) or "as measured")
+    extra = sorted(" / ".join(key) for key in macro_rows if key not in wanted_macro_rows)
+    check("record has no unmeasured macro rows", not extra, ", ".join(extra) or "none")
 
     rows = tables["Pass-through latency"]
     passthru = measurement["passthru"]
@@ -336,9 +368,13 @@ def rules(measurement, plan_path):
           f"plan {match.group(1) if match else 'none'} um, measured with {measurement['required_length_um']} um")
     for bus in measurement["buses"]:
         if bus["required"]:
-            complete = bus["slack_ps"] is not None and all(stage["slack_ps"] is not None for stage in bus["stages"])
+            # A stage without timing in this mode (the scan_en tree) is marked
+            # untimed by the measurement. Any other stage must have a slack.
+            missing = [stage["label"] for stage in bus["stages"] if stage["timed"] and stage["slack_ps"] is None]
+            complete = (bus["slack_ps"] is not None or not bus["timed"]) and not missing
             check(f"required bus {bus['title']} timed", complete,
-                  f"longest bit {bus['longest_um']} um, worst slack {bus['slack_ps']} ps")
+                  f"longest bit {bus['longest_um']} um, worst slack {bus['slack_ps']} ps" +
+                  (f", no slack on {', '.join(missing)}" if missing else ""))
 
     # Signal layers
     for bus in measurement["buses"]:
@@ -403,6 +439,59 @@ def rules(measurement, plan_path):
             check(f"station {station['label']} of {title} / {stage['label']}", not outside,
                   f"{inside} of {station['members']} in place" +
                   (", elsewhere " + ", ".join(f"{place} ({count})" for place, count in outside) if outside else ""))
+
+    # Macro paths of every queue bank
+    macros = {macro["name"]: macro for macro in measurement["macros"]}
+    expected = [f"g_sc[{queue}].u_queue.g_bank[{bank}].u_sram.u_macro"
+                for queue in range(subcarriers) for bank in range(BANKS)]
+    extra = sorted(set(macros) - set(expected))
+    check("macro paths measured on every macro", not extra and len(macros) == len(expected),
+          f"{len(macros)} macros against {len(expected)}" + (f", also {', '.join(extra)}" if extra else ""))
+    for name in expected:
+        macro = macros.get(name)
+        groups = {group["pins"]: group for group in macro["groups"]} if macro else {}
+        faults = [f"{pins} missing" for pins in MACRO_PINS if pins not in groups]
+        for pins, width in MACRO_PINS.items():
+            group = groups.get(pins)
+            if group is None:
+                continue
+            if group["pin_count"] != width or group["bits"] != width:
+                faults.append(f"{pins} {group['bits']} of {group['pin_count']} pins connected, {width} expected")
+            if group["open"]:
+                faults.append(f"{pins} {group['open']} pins reach no register")
+            if group["slack_ps"] is None:
+                faults.append(f"{pins} without slack")
+        check(f"macro paths of {name} complete", macro is not None and not faults,
+              "not measured" if macro is None else ", ".join(faults) or "rd_out, wd_in, addr_in, ce_in/we_in")
+
+    # The read register takes the macro output through at most one mux, and
+    # the write pins come straight from their channel registers. Each holds
+    # only while the plan's timing budget still says so.
+    macro_rules = [
+        ("Macro output through one mux to the read register", "read path of {} within one mux", ["rd_out"], 1),
+        ("Channel register to macro input", "write pins of {} from their channel registers",
+         ["wd_in", "addr_in", "ce_in/we_in"], None),
+    ]
+    for sentence, name, pin_groups, logic_limit in macro_rules:
+        if sentence not in flat:
+            check(name.format("every macro"), False, f"the plan no longer says '{sentence}'")
+            continue
+        for macro_name in expected:
+            macro = macros.get(macro_name)
+            groups = [group for group in (macro["groups"] if macro else []) if group["pins"] in pin_groups]
+            if len(groups) != len(pin_groups):
+                check(name.format(macro_name), False, "not measured")
+                continue
+            faults = []
+            for group in groups:
+                if group["outside_count"]:
+                    faults.append(f"{group['pins']} reaches {group['outside_count']} other registers, "
+                                  f"first {group['outside'][0] if group['outside'] else 'unnamed'}")
+                if logic_limit is not None and group["logic_levels"] > logic_limit:
+                    faults.append(f"{group['pins']} through {group['logic_levels']} logic levels")
+            check(name.format(macro_name), not faults, ", ".join(faults) or ", ".join(
+                f"{group['pins']} {group['logic_levels']} logic and {group['buffer_levels']} buffer levels, "
+                f"{group['distance_um']} um" for group in groups))
 
     # Pass-through repeaters in the named inner channels, one per bit
     match = re.search(r"one BUFx4 repeater per bit in the inner channels of groups ([\d, and]+?) \(([\d,]+) in all", flat)

@@ -49,6 +49,21 @@ def drop_header(text):
     return text.split("\n", 1)[1]
 
 
+def drop_macro_row(text):
+    return re.sub(r'^   "g_sc\[0\]\.u_queue\.g_bank\[0\]\.u_sram\.u_macro", "rd_out", .*\n', "", text, count=1,
+                  flags=re.M)
+
+
+def raise_macro_levels(text):
+    return re.sub(r'^(   "g_sc\[3\]\.u_queue\.g_bank\[2\]\.u_sram\.u_macro", "wd_in", (?:"[^"]*", ){3})"(\d+)"',
+                  lambda match: f'{match.group(1)}"{int(match.group(2)) + 1}"', text, count=1, flags=re.M)
+
+
+def time_untimed_stage(text):
+    return re.sub(r'^(   "Scan wiring", "scan_en tree", (?:"[^"]*", ){6})"untimed"', r'\1"0.0"', text, count=1,
+                  flags=re.M)
+
+
 RECORD_CASES = [
     ("slack moved by 5 ps", shift_slack, "record matches stage Pass-through / stage 1 to stage 2"),
     ("layer left out", drop_layer, "record matches stage Pass-through / stage 1 to stage 2"),
@@ -57,6 +72,10 @@ RECORD_CASES = [
     ("bus missing", drop_bus, "record lists Frame strobe"),
     ("unreadable row", garble_row, "inputs readable"),
     ("no generated line", drop_header, "inputs readable"),
+    ("macro row missing", drop_macro_row, "record matches macro path g_sc[0].u_queue.g_bank[0].u_sram.u_macro / rd_out"),
+    ("one logic level more on a write pin", raise_macro_levels,
+     "record matches macro path g_sc[3].u_queue.g_bank[2].u_sram.u_macro / wd_in"),
+    ("untimed stage given a slack", time_untimed_stage, "record matches stage Scan wiring / scan_en tree"),
 ]
 
 
@@ -85,12 +104,49 @@ def stale(measurement):
     measurement["layout"]["mtime"] -= 60
 
 
+def macro_group(measurement, name, pins):
+    macro = next(macro for macro in measurement["macros"] if macro["name"] == name)
+    return next(group for group in macro["groups"] if group["pins"] == pins)
+
+
+def read_through_two_cells(measurement):
+    macro_group(measurement, "g_sc[0].u_queue.g_bank[0].u_sram.u_macro", "rd_out")["logic_levels"] = 2
+
+
+def address_from_pointer(measurement):
+    group = macro_group(measurement, "g_sc[2].u_queue.g_bank[1].u_sram.u_macro", "addr_in")
+    group["outside_count"] = 1
+    group["outside"] = ["g_sc[2].u_queue.read_pointer[3]$_DFFE_PP_"]
+
+
+def macro_missing(measurement):
+    measurement["macros"] = [macro for macro in measurement["macros"]
+                             if macro["name"] != "g_sc[6].u_queue.g_bank[3].u_sram.u_macro"]
+
+
+def open_read_pin(measurement):
+    macro_group(measurement, "g_sc[1].u_queue.g_bank[0].u_sram.u_macro", "rd_out")["open"] = 1
+
+
+def stage_without_slack(measurement):
+    bus = next(bus for bus in measurement["buses"] if bus["title"] == "Register port")
+    stage = next(stage for stage in bus["stages"] if stage["label"] == "register file to builder 6")
+    stage["slack_ps"] = None
+
+
 MEASUREMENT_CASES = [
     ("wire on M8", wire_on_m8, "layers of Pass-through / stage 1 to stage 2 within M2 to M7"),
     ("a bit with another register stage", third_stage, "pass-through has two register stages on every bit"),
     ("stage 1 flop outside its column", flop_outside_fence, "station stage 1 of Pass-through / stage 1 to stage 2"),
     ("repeaters in the wrong channel", repeater_in_other_channel, "pass-through repeaters in the planned channels"),
     ("measurement older than the design", stale, "measurement taken on the present routed design"),
+    ("read path through two logic cells", read_through_two_cells,
+     "read path of g_sc[0].u_queue.g_bank[0].u_sram.u_macro within one mux"),
+    ("address from a register outside its station", address_from_pointer,
+     "write pins of g_sc[2].u_queue.g_bank[1].u_sram.u_macro from their channel registers"),
+    ("macro not measured", macro_missing, "macro paths of g_sc[6].u_queue.g_bank[3].u_sram.u_macro complete"),
+    ("read pin reaching no register", open_read_pin, "macro paths of g_sc[1].u_queue.g_bank[0].u_sram.u_macro complete"),
+    ("timed stage without slack", stage_without_slack, "required bus Register port timed"),
 ]
 
 
@@ -105,9 +161,19 @@ def add_bus(text):
                         "     - M4\n     - Register port\n   * - Frame strobe\n", 1)
 
 
+def drop_read_rule(text):
+    return text.replace("Macro output through one mux to the read register", "Macro output to the read register", 1)
+
+
+def drop_write_rule(text):
+    return text.replace("Channel register to macro input", "Channel register to SRAM", 1)
+
+
 PLAN_CASES = [
     ("station rule gone from the plan", drop_column_rule, "station rule for Pass-through / rx_in to stage 1 / capture"),
     ("plan bus not measured", add_bus, "plan bus Configuration bus measured"),
+    ("read path rule gone from the plan", drop_read_rule, "read path of every macro within one mux"),
+    ("write pin rule gone from the plan", drop_write_rule, "write pins of every macro from their channel registers"),
 ]
 
 
