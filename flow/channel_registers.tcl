@@ -4,9 +4,10 @@
 # drives or reads, packed from that macro's side of the channel. The shared
 # enable, write and address registers go to the middle of the channel, and
 # the read word's valid and padding flags to its south end, towards the
-# prefetch. The registers are locked on legal sites through placement and
-# its legalization, so the logic around them settles to their places and
-# no repair buffer pushes them out of the channel.
+# prefetch. The registers are locked on legal sites for the rest of the
+# flow, so the logic around them settles to their places, and no clock or
+# repair buffer that a later legalization makes room for pushes them out of
+# the channel.
 set dbu [$block getDbUnitsPerMicron]
 
 # Macros by queue group and bank. Instance names keep the netlist's escaped

@@ -41,9 +41,6 @@ if {[llength $band_registers] > 0} {
   }
   detailed_placement
 }
-foreach register $channel_registers {
-  $register setPlacementStatus PLACED
-}
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
