@@ -114,9 +114,11 @@ check_views: views
 	$(call run_layout,scripts/check_views.tcl,check_views)
 	@grep '^views:' $(LOGS)/check_views.log
 
-# Picture of the placed layout, drawn by OpenROAD from the DEF
-picture: place
+# Picture of the finished layout, drawn by OpenROAD from the DEF
+# and reduced for the README (runs/layout.png)
+picture: finish
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log
+	convert $(RESULTS)/reports/6_final.png -resize 800x -colors 64 runs/layout.png
 
 # Checks
 CI_CHECKS := lock,design,bench,coverage,mutants

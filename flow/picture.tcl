@@ -2,7 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS)
-set stage 3_place
+set stage 6_final
 if {[info exists ::env(PICTURE_STAGE)]} {
   set stage $::env(PICTURE_STAGE)
 }
