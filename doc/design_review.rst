@@ -285,3 +285,23 @@ Second review
        committed set applies from its marker.
      - Bench run 'frames': a frame length that is not a multiple of N, and a
        strobe at a pilot position.
+   * - R15
+     - Our own timing read +8.3 ps of hold at an SRAM write-data end where
+       sign-off read -1.1 ps, and the ECO stage's hold margin of 12 ps had
+       no measured basis.
+     - Serious
+     - The 200 worst hold ends at FF were timed on both extractions. Only
+       the extractor differs, by up to 9.4 ps, so the ECO pads every end
+       below 10.5 ps.
+     - ``make hold_correlation`` (run record "Hold correlation"), and the
+       slack check of the final whole run.
+   * - R16
+     - The SRAM write and read registers lay outside their inner channels
+       (14 to 179 of 256 per group), so a read register stood up to 84 um
+       from its macro pin, and 25 station rules of the bus plan failed.
+     - Serious
+     - Channel registers are placed beside their macro pins and locked, the
+       band registers are kept in their bands, and the channel mouths are
+       blocked.
+     - ``make check_bus_plan`` on the final layout: every station rule and
+       macro-path rule passes (run record "Sign-off closure").

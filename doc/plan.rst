@@ -432,6 +432,14 @@ channel holds the SRAM input and read registers, the hold buffers and, in
 every second group, one pass-through repeater per bit. The outer sides of a
 group carry no pins.
 
+Each data register stands beside the pin it drives or reads, on the macro's
+side of the channel, so the read path is the pin's own short wire into its
+register. The shared address and enable registers sit in the middle of the
+channel, since they reach all four macros. The placement script puts these
+registers on their sites and keeps them there. The short rows in the channel
+mouths, between the macros and the bands, take no cells, so that the
+prefetch and lane registers of the bands cannot be legalized into a channel.
+
 The two macros of a column stand 0.096 um (two M4 pitches) apart. Abutted,
 the lowest pin of the upper macro would be reachable only 0.048 um from the
 lower macro's obstruction, where the wide-metal rule asks for 0.072 um.

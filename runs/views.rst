@@ -1,9 +1,10 @@
 Hand-off views
 ==============
 
-The hand-off views were written from a finished layout (``6_final``, after
-the ECO stage) of the committed flow, and then read back in a top of one
-``scd_top`` instance. The views sessions ran ``flow/views.tcl`` once per
+The hand-off views were first written from the finished layout of run 9
+(``6_final``, after the ECO stage), and then read back in a top of one
+``scd_top`` instance. The committed views are those of run 16, the layout of
+the final sign-off run, whose read-back is at the end of this record. The views sessions ran ``flow/views.tcl`` once per
 corner with the environment of ``make views`` (4 threads), on a copy of that
 layout in a build folder of its own, and ``scripts/check_views.tcl`` ran the
 same way. Each session took 20 to
@@ -126,7 +127,7 @@ West   M4     647
 The west edge holds the 528 ``rx_out`` pins and the 119 register-port and
 scan pins. The check found 7 subcarrier ports, and no pin was off the plan.
 
-Margins at SS, with ``clk`` placed between 312.4 and 401.9 ps and
+Margins at SS on the layout of run 9, with ``clk`` placed between 312.4 and 401.9 ps and
 ``cfg_clk`` between 138.7 and 162.2 ps. The flat figures come from a
 session of the layout tool on the same layout at SS, with our own extraction
 and the functional constraints read after it, which is how the block's own
@@ -232,3 +233,31 @@ What was not read
   port.
 * Every figure on a path into or out of an SRAM macro rests on its
   typical-only view and is an estimate.
+
+The views of run 16
+-------------------
+
+``make finish views bus_plan`` in a clean checkout (commit ``40eab64``) built
+the layout of run 16, and ``make check_views`` read its views back. The
+LEF abstract, the three models and the pin order are the committed ones,
+and the sign-off run of that layout (run 17) found them equal to its own
+build (rebuilt, 5 of 5). The check passed with ``clk`` between 303.6 and
+382.6 ps and ``cfg_clk`` between 151.0 and 177.2 ps, derated:
+
+=====================  =====  ============================  ===========================
+Port group             Ports  Setup, check (ps)             Hold, check (ps)
+=====================  =====  ============================  ===========================
+Framer                 643    110.9 (``frame_strobe``)      41.0 (``fr_data[617]``)
+Subcarrier requests    7      158.3 (``sc_req[0]``)         38.8 (``sc_req[4]``)
+Subcarrier outputs     938    122.9 (``sc_data[211]``)      13.5 (``sc_data[333]``)
+Bus in                 528    34.4 (``rx_in_data[376]``)    55.8 (``rx_in_data[0]``)
+Bus out                528    117.7 (``rx_out_data[132]``)  14.3 (``rx_out_data[304]``)
+Register-port inputs   50     4295.3 (``cfg_req``)          41.3 (``cfg_wdata[0]``)
+Register-port outputs  34     4283.9 (``cfg_rdata[6]``)     114.9 (``cfg_ack``)
+Scan inputs            16     91.0 (``scan_in[12]``)        35.3 (``scan_in[1]``)
+Scan outputs           16     70.7 (``scan_out[13]``)       100.6 (``scan_out[1]``)
+=====================  =====  ============================  ===========================
+
+The pins were as before: 645 on the north edge and 945 on the south edge on
+M5, 528 on the east edge and 647 on the west edge on M4. The flat timing of
+this layout was not repeated beside the check.
