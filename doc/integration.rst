@@ -20,7 +20,9 @@ Hand-off views
 
 Everything is built by make from a clean checkout into ``build/scd_top/``.
 ``make finish`` runs the flow to the GDS and ``make views`` writes the views
-of the finished block into ``build/scd_top/views/``.
+of the finished block into ``build/scd_top/views/``. The LEF abstract, the
+three timing models and the pin order are also committed under ``views/``,
+and the sign-off run holds them equal to the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -31,39 +33,50 @@ of the finished block into ``build/scd_top/views/``.
      - Make target
      - Note
    * - GDS
-     - ``6_final.gds``
-     - ``make finish``
+     - ``views/scd_top.gds`` (a copy of ``6_final.gds``)
+     - ``make views``
      - Cells merged from the kit, macros as empty cells (below).
    * - LEF abstract
      - ``views/scd_top.lef``
      - ``make views``
-     - Pins and obstructions of the routed block.
+     - Pins and obstructions of the routed block. Committed.
    * - Liberty, SS, TT and FF
      - ``views/scd_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``make views``
-     - Each written in a session with its corner alone, inputs ideally
-       driven, from the extracted parasitics.
+     - Each written in a session with its corner alone, from the extracted
+       parasitics and constraints without a port driver. Committed.
    * - Sign-off netlist
-     - ``6_final.v``
-     - ``make finish``
+     - ``views/scd_top.v`` (a copy of ``6_final.v``)
+     - ``make views``
      - With the scan chains stitched.
    * - SPEF
      - ``views/scd_top.spef``
      - ``make views``
-     - Our own extraction, one set of RC rules.
+     - Our own extraction, one set of RC rules for every corner, as in
+       sign-off.
    * - SDC
-     - ``views/scd_top.sdc``, and ``constraints/func.sdc``, ``shift.sdc``
+     - ``views/scd_top_func.sdc``, ``scd_top_shift.sdc``
      - ``make views``
-     - The written SDC holds the functional constraints as timed, with the
-       port budgets as plain delays.
+     - Each mode as timed on the extracted layout. The sources are
+       ``constraints/func.sdc`` and ``shift.sdc``.
    * - Pin order
      - ``views/scd_top_pins.txt``
      - ``make views``
-     - Edge, pin, layer and centre of every signal pin.
+     - Edge, pin, layer and centre of every signal pin. Committed.
    * - Bus plan
      - ``runs/bus_plan.rst``
      - ``make bus_plan``
      - Measured on the routed database; ``make check_bus_plan`` compares it.
+
+``make check_views`` reads the views back in a top of one ``scd_top``
+instance, with the platform's LEFs, the abstract and the SS model, and
+checks every pin's edge, layer and order against the pin plan and every port
+arc against the port budgets (run record "Hand-off views").
+
+The timing models carry the block's derates in their setup and hold checks
+but not in their delays. The chip level must derate the models' delay arcs
+with ``set_timing_derate -cell_delay`` as it derates its own cells, and must
+not derate the models' checks again.
 
 Other targets: ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,
 ``eco``, ``picture``, ``equiv``, ``early``, ``ci``, ``signoff`` and
@@ -73,6 +86,23 @@ Other targets: ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,
 The kit has no layout for the SRAM macro (``fakeram_256x64``), only its LEF
 and a typical-only Liberty view. The 28 macro cells in the GDS are therefore
 empty, and their layout must come from wherever the chip takes its SRAM.
+
+
+Neighbours
+----------
+
+The block sits between the FEC decoder and the deframer of its wavelength,
+with the framer above it and the subcarrier modulators below.
+
+=====  ====================  ===========================================
+Edge   Neighbour             Ports
+=====  ====================  ===========================================
+North  Framer                ``fr_*``, ``frame_strobe``, ``clk``, ``rst_n``
+South  Modulators 0 to 6     ``sc_*``, one group under each queue group
+East   FEC decoder           ``rx_in_data``, ``rx_in_side``
+West   Deframer              ``rx_out_data``, ``rx_out_side``, and at the
+                             north end the register port and scan
+=====  ====================  ===========================================
 
 
 Outline and pins
@@ -145,8 +175,7 @@ Clocks and resets
      - The clock of the framer, the modulators, the FEC decoder and the
        deframer. All port budgets count from its mean arrival at the block's
        registers, so the chip must balance it against the neighbours'
-       registers. The block's insertion delay is known only once its clock
-       tree is built.
+       registers with the insertion delay below.
    * - ``cfg_clk``
      - 8 ns
      - The register-port master's clock, asynchronous to ``clk``. The block
@@ -160,6 +189,24 @@ Clocks and resets
 
 In ``shift`` both clocks run at 10 ns. The budgets assume 22 ps of setup and
 8 ps of hold uncertainty on every clock.
+
+The clock insertion delay from each clock pin to the block's port registers,
+measured on the routed layout with our own extraction (run 16, the layout
+of the final sign-off run), is:
+
+=======  =========================  =========================  ====================
+Corner   ``clk``, mean at the port  ``clk``, port registers    ``cfg_clk``, mean
+         registers                  against the mean
+=======  =========================  =========================  ====================
+SS       336.2 ps                   -8.0 to +10.8 ps           161.2 ps
+FF       195.5 ps                   -3.8 to +9.8 ps            98.0 ps
+=======  =========================  =========================  ====================
+
+These figures count the constraints' port driver. The timing models, which
+leave the driver to the chip, place the mean ``clk`` arrival at 313.1 ps at
+SS, 232.2 ps at TT and 186.3 ps at FF. ``cfg_clk`` is asynchronous to
+``clk``, and the block crosses between them internally, so the chip need not
+balance the two.
 
 Both resets may be asserted and released at any time, because each passes
 through a two-flop synchronizer inside the block (``rst_n`` into ``clk``,
@@ -242,8 +289,10 @@ Stage 1 sits in a fenced column 12 um wide at the east edge (x = 327.6 to
 them each bit crosses about 325 um of macro field through four locked
 ``BUFx4_ASAP7_75t_R`` repeaters, one in the inner channel of every second
 queue group (groups 6, 4, 2 and 0), about 88 um apart. The bus is planned on
-M6 over the macros. On the routed design the worst stage-to-stage path has
-+72.8 ps of setup slack at SS (run record "Bus plan").
+M6 over the macros. On the routed design of run 16 the stage-to-stage path
+has +83.2 ps of setup slack at SS, the input stage +50.2 ps against the
+407 ps budget and the output stage +147.9 ps against the 370 ps budget (run
+record "Bus plan").
 
 Because both edges keep bit 0 at the south end and the same pitch, the FEC
 decoder and the deframer can face the block with their bus pins in the same
@@ -265,8 +314,12 @@ rail, 18.9 mV at 0.63 V, measured from its M9 pins. That 3% is the block's
 own share. The drop of the chip grid down to the M9 pins adds to it, so the
 chip level budgets its share of the total separately. For IR analysis each
 macro draws 3.0 mW at full access rate (an estimate), 84 mW for the 28
-macros. The standard-cell power and the block's drop have not been analysed
-yet.
+macros. On the sign-off run of the final layout (run 17) the block drew
+244.6 mW on the testbench's full-rate workload at TT, and its static drop
+was 2.37% (16.6 mV) on VDD and 2.50% (17.5 mV) on VSS, with every M9 pin
+held at the ideal supply. Both figures are estimates, because the macro's
+3.0 mW is one and its timing view is typical only. The worst drop lies over
+the pass-through repeaters in channel 2, near the middle of the field.
 
 
 Scan
@@ -321,17 +374,16 @@ Open items
 
 These items affect integration and are not closed:
 
-* The block is not signed off.
 * The block has seven subcarrier ports. A wavelength that needs eight
   modulators needs the block rebuilt with ``SUBCARRIERS`` = 8, about 89,000
   cells in synthesis against the specification's estimate of 82,000.
 * The SRAM macro has no layout in the kit and only a typical timing view, so
-  every figure on a path into or out of a macro is an estimate.
-* The static drop measured 2.41% on VDD and 2.48% on VSS at 245.9 mW
-  (run record "Sign-off"), an estimate because the macro power of 3.0 mW is
-  one.
-* The SRAM channel registers are not fenced into their channels, so 25
-  station rules of the bus plan are open (``runs/bus_plan.rst``).
+  every figure on a path into or out of a macro, the power and the IR drop
+  are estimates.
+* The timing models were read back at SS only, and no chip-level flow has
+  read the GDS, the netlist or the SPEF (run record "Hand-off views").
 * The block's constraints count port budgets from the mean clock arrival
   through a procedure that the sign-off installation provides. The
-  chip-level SDC must carry the same budgets as plain delays.
+  chip-level SDC must carry the same budgets as plain delays, as the
+  written ``views/scd_top_func.sdc`` does not (its delays still name an
+  internal reference pin).

@@ -18,10 +18,23 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 8      signoff.rst, first whole run     sign-off     +42.7     0         -1.1         n/a         0      18,433
 9      routing.rst, ECO at 12 ps        eco          +30.3     0         +11.8        0           0      18,627
 10     signoff.rst, slack of run 9      sign-off     +42.7     0         +4.2         n/a         n/a    18,627
+11     closure.rst, whole run, run 9    sign-off     +42.7     0         +4.2         n/a         0      18,627
+12     closure.rst, channel registers   placement    +30.6     0         -6.5 ideal   n/a         n/a    16,584
+13     closure.rst, channel registers   route        +35.5     0         +6.1         1 track     0      18,377
+14     closure.rst, band stations       route        +38.7     0         +4.1         3 tracks    0      18,070
+15     closure.rst, mouths blocked      route        +25.7     0         +4.9         2 tracks    0      18,291
+16     closure.rst, final flow          eco          +8.8      0         +10.5        2 tracks    0      18,314
+17     closure.rst, whole run, run 16   sign-off     +14.6     0         +7.9         n/a         0      18,314
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
 before any buffering. Runs 1 to 5 were at 8 subcarriers, the rest at 7. Runs
-7 and 9 are on our own extraction, runs 8 and 10 on sign-off's. Cell area
+7, 9 and 12 to 16 are on our own extraction, runs 8, 10, 11 and 17 on
+sign-off's. Overflow in runs 13 to 16 is the global route's total over the
+adjusted capacity, one track on each edge, which the detailed router
+cleared. Runs 14 to 16 each stand for several builds that the closure record
+lists; the row gives the last. Cell area
 leaves out the macros unless marked. The bus plan of the routed design is in
-``bus_plan.rst`` and the freeze of the RTL in ``rtl_freeze.rst``.
+``bus_plan.rst``, the freeze of the RTL and its surviving mutant in
+``rtl_freeze.rst``, the hand-off views in ``views.rst``, the hold correlation
+in ``hold_correlation.rst`` and release 1.0 in ``release-1.0.rst``.

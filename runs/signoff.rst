@@ -71,10 +71,8 @@ The record file
 check failed. The slack check on the final layout was run with ``--record``
 and wrote the file.
 
-Not yet run
------------
+Later runs
+----------
 
-A whole run on the final layout (with the ECO) has not been made, so the
-checks other than slack rest on the layout before the ECO, which differs from
-it by 2,635 hold buffers and 5,366 rerouted nets. That whole run is the next
-work.
+The whole runs on the layout with the ECO stage, run 11 on the layout of run
+9 and run 17 on the final layout, are in the run record "Sign-off closure".
