@@ -25,11 +25,12 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 15     closure.rst, mouths blocked      route        +25.7     0         +4.9         2 tracks    0      18,291
 16     closure.rst, final flow          eco          +8.8      0         +10.5        2 tracks    0      18,314
 17     closure.rst, whole run, run 16   sign-off     +14.6     0         +7.9         n/a         0      18,314
+18     release-1.0.rst, release run     sign-off     +14.6     0         +7.9         n/a         0      18,314
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
 before any buffering. Runs 1 to 5 were at 8 subcarriers, the rest at 7. Runs
-7, 9 and 12 to 16 are on our own extraction, runs 8, 10, 11 and 17 on
+7, 9 and 12 to 16 are on our own extraction, runs 8, 10, 11, 17 and 18 on
 sign-off's. Overflow in runs 13 to 16 is the global route's total over the
 adjusted capacity, one track on each edge, which the detailed router
 cleared. Runs 14 to 16 each stand for several builds that the closure record

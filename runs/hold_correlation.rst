@@ -198,11 +198,27 @@ So the lower margin keeps sign-off's hold where the 12-ps margin had it, with
 1,429 fewer hold buffers. The figures at paths that touch the SRAM are
 estimates, because its timing view is typical only.
 
+On the final layout
+-------------------
+
+The flow with this margin built the final layout (run 16), and its whole
+sign-off run (run 17) read +7.9 ps of hold at FF. ``make hold_correlation``
+on that layout and run 17's parasitics gave, flow minus sign-off:
+
+=======================================  ========  ========  =========
+Ends                                     Min (ps)  Max (ps)  Mean (ps)
+=======================================  ========  ========  =========
+200 worst, our extraction                +0.34     +4.46     +1.01
+200 worst, sign-off's SPEF               -0.09     +0.88     +0.01
+All 39,572 under 40 ps, our extraction   -28.24    +6.62     -0.10
+=======================================  ========  ========  =========
+
+With the SRAM registers beside their macros the write-data wires are short,
+so the largest optimism fell from 9.4 ps to 6.6 ps, inside the margin.
+
 Not run
 -------
 
-The whole flow has not been rebuilt with the new margin, and sign-off's other
-checks have not seen the layout of the new ECO. Our setup timing at SS was not
-compared with sign-off's. The cause of the 0.8 to 0.9 ps timer difference,
-which sits at the ends of one macro (``g_sc[2].u_queue.g_bank[2]``), was not
-traced.
+Our setup timing at SS was not compared with sign-off's. The cause of the
+0.8 to 0.9 ps timer difference, which sits at the ends of one macro
+(``g_sc[2].u_queue.g_bank[2]``), was not traced.
