@@ -1,0 +1,713 @@
+# Read-back of the FF timing model and the mode SDCs in a top of one scd_top instance
+
+set platform $::env(PLATFORM_DIR)
+set views $::env(RESULTS)/views
+set slow_model [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : "$views/scd_top_SS.lib"}]
+set fast_model [expr {[info exists ::env(VIEW_LIBERTY_FF)] ? $::env(VIEW_LIBERTY_FF) : "$views/scd_top_FF.lib"}]
+set netlist_file [expr {[info exists ::env(VIEW_NETLIST)] ? $::env(VIEW_NETLIST) : "$views/scd_top.v"}]
+set modes [expr {[info exists ::env(VIEW_MODES)] ? $::env(VIEW_MODES) : "func shift"}]
+set work $::env(RESULTS)/checks/view_timing
+file mkdir $work
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+# Constraint records
+# A constraint file is run in an interpreter of its own, whose commands only
+# record what they set. The same reader takes our sources under constraints/
+# and the files that the timer writes, and a command that it does not know
+# stops the check.
+proc read_records {path} {
+  set reader [interp create]
+  $reader eval {
+    rename unknown {}
+    set records {}
+    proc record {args} {
+      lappend ::records $args
+    }
+    proc options {arguments valued} {
+      set found {}
+      set rest {}
+      for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set word [lindex $arguments $index]
+        if {$word in $valued} {
+          dict set found $word [lindex $arguments [incr index]]
+        } elseif {[string match -* $word] && ![string is double $word]} {
+          dict set found $word 1
+        } else {
+          lappend rest $word
+        }
+      }
+      return [list $found $rest]
+    }
+    proc objects {kind patterns} {
+      return [lmap pattern $patterns {list $kind $pattern}]
+    }
+    proc get_ports {args} {
+      objects port [lindex $args end]
+    }
+    proc get_pins {args} {
+      objects pin [lindex $args end]
+    }
+    proc get_cells {args} {
+      objects cell [lindex $args end]
+    }
+    proc get_clocks {args} {
+      objects clock [lindex $args end]
+    }
+    proc get_lib_cells {args} {
+      objects lib_cell [lindex $args end]
+    }
+    proc all_inputs {} {
+      objects port *inputs*
+    }
+    proc all_outputs {} {
+      objects port *outputs*
+    }
+    proc all_clocks {} {
+      objects clock *
+    }
+    proc source {file} {
+      if {[file tail $file] ne "sdc.tcl"} {
+        error "sources $file"
+      }
+    }
+    proc at_mean_arrival {clock} {
+      return [list -clock $clock]
+    }
+    proc current_design {name} {
+      record design $name
+    }
+    proc create_clock {args} {
+      lassign [options $args {-name -period -waveform}] found rest
+      record clock [dict get $found -name] [dict get $found -period] [lindex $rest 0]
+    }
+    proc set_clock_uncertainty {args} {
+      lassign [options $args {}] found rest
+      lassign $rest value clocks
+      set sides [lmap side {setup hold} {expr {[dict exists $found -$side] ? $side : [continue]}}]
+      foreach side [expr {[llength $sides] ? $sides : {setup hold}}] {
+        record uncertainty $side $value $clocks
+      }
+    }
+    proc set_propagated_clock {args} {
+    }
+    proc set_case_analysis {value objects} {
+      record case $value $objects
+    }
+    proc set_driving_cell {args} {
+      lassign [options $args {-lib_cell -pin -library -from_pin -input_transition_rise -input_transition_fall}] found rest
+      record driver [dict get $found -lib_cell] [dict get $found -pin] [lindex $rest 0]
+    }
+    proc set_load {args} {
+      lassign [options $args {}] found rest
+      record load {*}$rest
+    }
+    proc port_delay {kind arguments} {
+      lassign [options $arguments {-clock -reference_pin}] found rest
+      lassign $rest value objects
+      set reference [expr {[dict exists $found -reference_pin] ? [dict get $found -reference_pin] : {}}]
+      set sides [lmap side {min max} {expr {[dict exists $found -$side] ? $side : [continue]}}]
+      foreach side [expr {[llength $sides] ? $sides : {min max}}] {
+        record $kind [dict get $found -clock] $side $value $objects $reference
+      }
+    }
+    proc set_input_delay {args} {
+      port_delay input $args
+    }
+    proc set_output_delay {args} {
+      port_delay output $args
+    }
+    proc set_max_delay {args} {
+      lassign [options $args {-from -to -through}] found rest
+      record max_delay [lindex $rest 0] [dict get $found -from]
+    }
+    proc set_false_path {args} {
+      lassign [options $args {-from -to -through}] found rest
+      record false_path [expr {[dict exists $found -hold] ? "hold" : "all"}] [dict get $found -from]
+    }
+    proc set_timing_derate {args} {
+      lassign [options $args {}] found rest
+      record derate $found {*}$rest
+    }
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {[catch {$reader eval $text} message]} {
+    interp delete $reader
+    error "views: cannot read $path: $message"
+  }
+  set records [$reader eval {set records}]
+  interp delete $reader
+  return $records
+}
+
+# Objects of a record as {kind name} pairs, whatever list nesting the file
+# used. A bare name is a clock, as write_sdc gives it to set_clock_uncertainty.
+proc flat_objects {value} {
+  if {[llength $value] == 2 && [lindex $value 0] in {port pin cell clock lib_cell}} {
+    return [list $value]
+  }
+  if {[llength $value] == 1 && [lindex $value 0] eq $value} {
+    return [list [list clock $value]]
+  }
+  return [concat {*}[lmap item $value {flat_objects $item}]]
+}
+
+# Top ports that the objects name. A pattern that names no port is an error,
+# as it is in the constraints themselves.
+proc ports_of {objects} {
+  global top_ports
+  set names {}
+  foreach object [flat_objects $objects] {
+    lassign $object kind pattern
+    if {$kind ne "port"} {
+      return {}
+    }
+    switch -- $pattern {
+      *inputs* {set matched [lmap {name direction} $top_ports {expr {$direction eq "input" ? $name : [continue]}}]}
+      *outputs* {set matched [lmap {name direction} $top_ports {expr {$direction eq "output" ? $name : [continue]}}]}
+      default {set matched [lsearch -all -inline -glob [dict keys $top_ports] [string map {[ \\[ ] \\]} $pattern]]}
+    }
+    if {[llength $matched] == 0} {
+      error "views: the constraints name port $pattern, which the block does not have"
+    }
+    lappend names {*}$matched
+  }
+  return $names
+}
+
+# What a set of records sets at the top: clocks, uncertainties, case values,
+# port delays, bounds and hold exceptions by port, and the derates. Records
+# that name only objects inside the block are counted apart.
+proc digest {records} {
+  set result [dict create clocks {} uncertainty {} case {} delays {} bounds {} hold_free {} derates {} inner 0]
+  foreach entry $records {
+    set entry [lassign $entry kind]
+    switch -- $kind {
+      clock {
+        lassign $entry name period objects
+        dict set result clocks $name [list $period [ports_of $objects]]
+      }
+      uncertainty {
+        lassign $entry side value clocks
+        foreach object [flat_objects $clocks] {
+          dict set result uncertainty "[lindex $object 1] $side" $value
+        }
+      }
+      case {
+        lassign $entry value objects
+        foreach name [ports_of $objects] {
+          dict set result case $name $value
+        }
+      }
+      driver {
+        dict set result driver $entry
+      }
+      load {
+        dict set result load $entry
+      }
+      input - output {
+        lassign $entry clock side value objects
+        set clock [lindex [flat_objects $clock] 0 1]
+        foreach name [ports_of $objects] {
+          dict set result delays $name direction $kind
+          dict set result delays $name clock $clock
+          dict set result delays $name $side $value
+        }
+      }
+      max_delay {
+        lassign $entry value from
+        set names [ports_of $from]
+        if {[llength $names] == 0} {
+          dict incr result inner
+        }
+        foreach name $names {
+          dict set result bounds $name $value
+        }
+      }
+      false_path {
+        lassign $entry side from
+        set names [ports_of $from]
+        if {[llength $names] == 0} {
+          dict incr result inner
+        }
+        foreach name $names {
+          dict set result hold_free $name $side
+        }
+      }
+      derate {
+        lassign $entry found
+        if {[llength [flat_objects [lrange $entry 2 end]]] > 0} {
+          dict incr result inner
+        } else {
+          dict set result derates $found [lindex $entry 1]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# Models and the port driver's cells
+# The FF model is read first, so the block instance takes its pins and arcs,
+# and each scene below takes the delays of its own corner.
+read_liberty $fast_model
+read_liberty $slow_model
+set fast_libraries [list $fast_model]
+set slow_libraries [list $slow_model]
+foreach vt {LVT RVT SLVT} {
+  foreach {corner libraries} {FF fast_libraries SS slow_libraries} {
+    set path $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $path
+    lappend $libraries $path
+  }
+}
+set fast_cell [get_lib_cells -quiet scd_top_FF/scd_top]
+set slow_cell [get_lib_cells -quiet scd_top_SS/scd_top]
+if {$fast_cell eq "" || $slow_cell eq ""} {
+  error "views: $fast_model must hold scd_top in library scd_top_FF, and $slow_model in scd_top_SS"
+}
+
+# Both models list the same pins, in the same directions
+set top_ports [dict create]
+foreach pin [get_lib_pins -of_objects $slow_cell] {
+  dict set top_ports [get_name $pin] [get_property $pin direction]
+}
+set fast_ports [dict create]
+foreach pin [get_lib_pins -of_objects $fast_cell] {
+  dict set fast_ports [get_name $pin] [get_property $pin direction]
+}
+dict for {name direction} $top_ports {
+  if {![dict exists $fast_ports $name]} {
+    fail "$name: in the SS model but not in the FF model"
+  } elseif {[dict get $fast_ports $name] ne $direction} {
+    fail "$name: $direction in the SS model, [dict get $fast_ports $name] in the FF model"
+  }
+}
+dict for {name direction} $fast_ports {
+  if {![dict exists $top_ports $name]} {
+    fail "$name: in the FF model but not in the SS model"
+  }
+}
+puts "views: [dict size $fast_ports] pins in the FF model, [dict size $top_ports] in the SS model"
+
+# Top with one instance of the block, every port brought out
+set buses [dict create]
+foreach name [lsort -dictionary [dict keys $top_ports]] {
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+    dict lappend buses $base $bit
+    dict set directions $base [dict get $top_ports $name]
+  } else {
+    dict set buses $name {}
+    dict set directions $name [dict get $top_ports $name]
+  }
+}
+set top_file $work/views_top.v
+set out [open $top_file w]
+puts $out "module views_top ([join [dict keys $buses] {, }]);"
+dict for {name bits} $buses {
+  set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+  puts $out "  [dict get $directions $name] $range$name;"
+}
+puts $out "  scd_top u_block ("
+puts $out [join [lmap name [dict keys $buses] {string cat "    ." $name "(" $name ")"}] ",\n"]
+puts $out "  );"
+puts $out "endmodule"
+close $out
+read_verilog $top_file
+link_design views_top
+
+# Functional budgets from our own constraints
+set budget_file $::env(SDC_FUNC)
+set budgets [digest [read_records $budget_file]]
+set clocks [dict get $budgets clocks]
+set clock_ports [concat {*}[lmap {name clock} $clocks {lindex $clock 1}]]
+lassign [dict get $budgets driver] driver_cell driver_pin driver_ports
+lassign [dict get $budgets load] load_value load_ports
+set early_derate 1.0
+set late_derate 1.0
+dict for {options value} [dict get $budgets derates] {
+  if {[dict exists $options -cell_delay] && [dict exists $options -early]} {
+    set early_derate $value
+  }
+  if {[dict exists $options -cell_delay] && [dict exists $options -late]} {
+    set late_derate $value
+  }
+}
+
+# Arcs of the FF model against the SS model
+# Both corners are timed in one mode with ideal slews at the inputs and the
+# budgets' load at the outputs. A port driver is left out on purpose: its own
+# cell is faster at FF, and the sharper slew alone would make a copy of the
+# SS model look faster.
+set_mode compare
+define_scene ff_compare -mode compare -liberty $fast_libraries
+define_scene ss_compare -mode compare -liberty $slow_libraries
+set_load $load_value [get_ports [ports_of $load_ports]]
+
+# Every pair of pins keeps as many arc sets at FF as at SS
+set arc_counts [dict create]
+foreach {corner cell} [list FF $fast_cell SS $slow_cell] {
+  foreach arc [get_timing_edges -of_objects $cell] {
+    dict incr arc_counts "[lrange [get_property $arc name] 1 end] $corner"
+  }
+}
+set arc_pairs [lsort -unique [lmap {key count} $arc_counts {lrange $key 0 2}]]
+foreach pair $arc_pairs {
+  set fast_count [expr {[dict exists $arc_counts "$pair FF"] ? [dict get $arc_counts "$pair FF"] : 0}]
+  set slow_count [expr {[dict exists $arc_counts "$pair SS"] ? [dict get $arc_counts "$pair SS"] : 0}]
+  if {$fast_count < $slow_count} {
+    lassign $pair from -> to
+    fail "$to: arcs from $from, $fast_count in the FF model and $slow_count in the SS model"
+  }
+}
+puts "views: [llength $arc_pairs] pin pairs with arc sets in the models"
+
+# report_edges gives each arc's early and late delay per scene, in the order
+# in which the scenes were defined: FF first, then SS. Delay arcs and the
+# clock's pulse width and period must be faster at FF. Setup and hold
+# values move either way between corners, so those only must differ.
+set slower 0
+set equal 0
+set compared 0
+foreach pin [get_pins u_block/*] {
+  with_output_to_variable report {report_edges -to $pin}
+  set role ""
+  foreach line [split $report \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^(\S+) -> (\S+) (.+)$} $line -> from to role]} {
+      continue
+    }
+    if {![regexp {^\s+[\^v] -> [\^v] ([-0-9.]+):([-0-9.]+):([-0-9.]+):([-0-9.]+)$} $line -> fast_early fast_late slow_early slow_late]} {
+      fail "while the arcs were compared: '$line'"
+      continue
+    }
+    if {$role eq "wire"} {
+      continue
+    }
+    incr compared
+    if {$fast_early == $slow_early && $fast_late == $slow_late} {
+      incr equal
+      if {$equal <= 5} {
+        fail "$to: $role arc from $from has the same delays in the FF and the SS model ($fast_early:$fast_late)"
+      }
+    } elseif {$role ni {setup hold recovery removal} && ($fast_early >= $slow_early || $fast_late >= $slow_late)} {
+      incr slower
+      if {$slower <= 5} {
+        fail "$to: $role arc from $from is $fast_early:$fast_late at FF, $slow_early:$slow_late at SS"
+      }
+    }
+  }
+}
+if {$compared == 0} {
+  fail "no arc of the block compared between FF and SS"
+}
+if {$equal > 5 || $slower > 5} {
+  fail "$equal arcs equal at FF and SS and $slower not faster at FF, of $compared"
+}
+puts "views: $compared arcs compared, $equal equal at FF and SS, $slower not faster at FF"
+
+# Hold at FF
+# The functional budgets are timed at FF as check_views.tcl times them at
+# SS. They count from the mean clock arrival at the block's registers, so
+# the model's earliest and latest derated arrival stand in for it, each at
+# the end that is worse for hold: the earliest for inputs, the latest for
+# outputs.
+set_mode hold
+define_scene ff_hold -mode hold -liberty $fast_libraries
+dict for {name clock} $clocks {
+  create_clock -name $name -period [lindex $clock 0] [get_ports [lindex $clock 1]]
+}
+set_propagated_clock [all_clocks]
+set hold_uncertainty [dict get $budgets uncertainty "* hold"]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+set_driving_cell -lib_cell $driver_cell -pin $driver_pin [get_ports [ports_of $driver_ports]]
+set_load $load_value [get_ports [ports_of $load_ports]]
+dict for {name value} [dict get $budgets case] {
+  set_case_analysis $value [get_ports $name]
+}
+
+set arrivals [dict create]
+dict for {name clock} $clocks {
+  with_output_to_variable report {report_clock_latency -clock $name -include_internal_latency -scenes ff_hold}
+  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> early late]} {
+    error "views: no clock tree path of $name in the FF model"
+  }
+  set early [expr {$early * $early_derate}]
+  set late [expr {$late * $late_derate}]
+  dict set arrivals $name [list $early $late]
+  puts [format "views: %s reaches the block's registers from %.1f to %.1f ps at FF, derated" $name $early $late]
+}
+dict for {options value} [dict get $budgets derates] {
+  set_timing_derate {*}[dict keys $options] $value
+}
+
+dict for {name budget} [dict get $budgets delays] {
+  if {![dict exists $budget min]} {
+    fail "$name: no min delay in $budget_file"
+    continue
+  }
+  lassign [dict get $arrivals [dict get $budget clock]] early late
+  set port [get_ports $name]
+  set clock [get_clocks [dict get $budget clock]]
+  if {[dict get $budget direction] eq "input"} {
+    set_input_delay -clock $clock -min [expr {[dict get $budget min] + $early}] $port
+  } else {
+    set_output_delay -clock $clock -min [expr {[dict get $budget min] - $late}] $port
+  }
+}
+dict for {name side} [dict get $budgets hold_free] {
+  set_false_path -hold -from [get_ports $name]
+}
+
+set groups {
+  framer {fr_data* fr_valid fr_cal_start frame_strobe}
+  subcarrier_requests {sc_req*}
+  subcarrier_outputs {sc_valid* sc_sof* sc_fill* sc_data*}
+  bus_in {rx_in_*}
+  bus_out {rx_out_*}
+  register_inputs {cfg_req cfg_we cfg_addr* cfg_wdata*}
+  register_outputs {cfg_ack cfg_err cfg_rdata*}
+  scan_inputs {scan_in*}
+  scan_outputs {scan_out*}
+}
+set grouped {}
+set table {}
+foreach {group patterns} $groups {
+  set names {}
+  foreach pattern $patterns {
+    lappend names {*}[lsearch -all -inline -glob [dict keys $top_ports] [string map {[ \\[ ] \\]} $pattern]]
+  }
+  lappend grouped {*}$names
+  set worst {}
+  foreach name $names {
+    if {[dict exists $budgets case $name]} {
+      continue
+    }
+    set slack [get_property [get_ports $name] slack_min]
+    if {![string is double -strict $slack] || abs($slack) > 1e9} {
+      fail "$name: no hold check at FF"
+      continue
+    }
+    if {$slack < 0} {
+      fail [format "%s: hold slack %.1f ps at FF against the budget" $name $slack]
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $name]
+    }
+  }
+  lappend table [list $group [llength $names] $worst]
+}
+foreach name [dict keys $top_ports] {
+  if {$name ni $grouped && $name ni $clock_ports && ![dict exists $budgets case $name] && ![dict exists $budgets hold_free $name]} {
+    fail "$name: in no port group"
+  }
+}
+puts "views: worst hold slack at FF by port group (ps, port)"
+foreach row $table {
+  lassign $row group count worst
+  puts [format "views: %-20s %4d  hold %8s %s" $group $count \
+    [expr {$worst eq "" ? "-" : [format %.1f [lindex $worst 0]]}] [lindex $worst 1]]
+}
+
+# Mode SDCs
+# Each written SDC is read by the timer in a mode of its own, after three
+# changes that only the one-instance top needs:
+# - current_design names the top, whose ports carry the block's names.
+# - A port delay's -reference_pin names a register clock pin inside the
+#   block, where its clock arrives at the mean latency. The top has no such
+#   pin, so the delay is moved onto the block instance's pin of the same
+#   clock (u_block/clk or u_block/cfg_clk), the nearest point on that clock
+#   tree, and its value is compared, not timed.
+# - Exceptions and derates that name only cells inside the block are held
+#   in the model's arcs already and would match nothing in the top. They are
+#   set aside, and the objects that they name must be in the sign-off
+#   netlist.
+# Any message of the timer while it reads a file fails the check.
+if {[llength $modes] > 0} {
+  set file [open $netlist_file]
+  set netlist [read $file]
+  close $file
+}
+
+foreach mode $modes {
+  set view_sdc [expr {[info exists ::env(VIEW_SDC_[string toupper $mode])] ? $::env(VIEW_SDC_[string toupper $mode]) : "$views/scd_top_$mode.sdc"}]
+  set source_sdc $::env(SDC_[string toupper $mode])
+
+  # Objects inside the block
+  set view [read_records $view_sdc]
+  set clock_pins [dict create]
+  foreach entry $view {
+    if {[lindex $entry 0] eq "clock"} {
+      dict set clock_pins [lindex $entry 1] "u_block/[lindex [flat_objects [lindex $entry 3]] 0 1]"
+    }
+  }
+  set inner_objects [dict create]
+  foreach entry $view {
+    foreach object [flat_objects [lrange $entry 1 end]] {
+      lassign $object kind name
+      if {$kind in {pin cell lib_cell}} {
+        dict set inner_objects $name $kind
+      }
+    }
+  }
+  dict for {name kind} $inner_objects {
+    switch -- $kind {
+      pin {
+        set at [string first " \\[file dirname $name] " $netlist]
+        if {$at < 0 || [string first ".[file tail $name](" [string range $netlist $at [string first ";" $netlist $at]]] < 0} {
+          fail "$mode: $view_sdc names pin $name, which the netlist does not have"
+        }
+      }
+      cell {
+        if {[string first " \\$name " $netlist] < 0 && [string first " $name (" $netlist] < 0} {
+          fail "$mode: $view_sdc names cell $name, which the netlist does not have"
+        }
+      }
+      lib_cell {
+        if {[string first " [file tail $name] " $netlist] < 0} {
+          fail "$mode: $view_sdc names library cell $name, which the netlist does not use"
+        }
+      }
+    }
+  }
+
+  # The copy that the top reads
+  set file [open $view_sdc]
+  set text [read $file]
+  close $file
+  set commands {}
+  set command ""
+  foreach line [split $text \n] {
+    if {[string index $line end] eq "\\"} {
+      append command [string range $line 0 end-1] " "
+      continue
+    }
+    append command $line
+    if {[string trim $command] ne "" && ![string match "#*" [string trim $command]]} {
+      lappend commands $command
+    }
+    set command ""
+  }
+  set applied {}
+  set aside 0
+  foreach command $commands {
+    if {[regexp {^\s*current_design\s} $command]} {
+      lappend applied "current_design views_top"
+      continue
+    }
+    if {[regexp {\-reference_pin \[get_pins \{[^\}]*\}\]} $command]} {
+      if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $command -> clock] || ![dict exists $clock_pins $clock]} {
+        fail "$mode: no clock of the block for '$command'"
+        continue
+      }
+      regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $command "-reference_pin \[get_pins {[dict get $clock_pins $clock]}\]" command
+    }
+    if {[regexp {get_cells|get_lib_cells|get_pins \{(?!u_block/)} $command]} {
+      incr aside
+      continue
+    }
+    lappend applied $command
+  }
+  set top_sdc $work/scd_top_${mode}_top.sdc
+  set out [open $top_sdc w]
+  puts $out [join $applied \n]
+  close $out
+
+  # Read in its own mode, then written back as the timer holds it
+  set read_sdc_failed [catch {
+    with_output_to_variable messages {read_sdc -mode $mode $top_sdc}
+  } error]
+  if {$read_sdc_failed} {
+    fail "$mode: the timer stopped reading $top_sdc: $error"
+    continue
+  }
+  foreach line [split $messages \n] {
+    if {[string trim $line] ne ""} {
+      fail "$mode: $line"
+    }
+  }
+  puts "views: $mode: [llength $applied] commands of $view_sdc read in the top, $aside inside the block set aside"
+  set read_back_sdc $work/scd_top_${mode}_read.sdc
+  write_sdc -mode $mode $read_back_sdc
+  set actual [digest [read_records $read_back_sdc]]
+  set expected [digest [read_records $source_sdc]]
+  set source_name [file tail $source_sdc]
+  if {$aside != [dict get $expected inner]} {
+    fail "$mode: $aside exceptions and derates inside the block in the SDC, [dict get $expected inner] in $source_name"
+  }
+
+  # Clocks, uncertainties and case values
+  foreach key {clocks uncertainty case} {
+    set found [dict get $actual $key]
+    set want [dict create]
+    dict for {name value} [dict get $expected $key] {
+      if {$key eq "uncertainty" && [lindex $name 0] eq "*"} {
+        foreach clock [dict keys [dict get $expected clocks]] {
+          dict set want "$clock [lindex $name 1]" $value
+        }
+        continue
+      }
+      dict set want $name $value
+    }
+    dict for {name value} $want {
+      if {![dict exists $found $name]} {
+        fail "$mode: $key $name is missing in the read-back, $value in $source_name"
+      } elseif {[lindex $value 0] != [lindex [dict get $found $name] 0] || [lrange $value 1 end] ne [lrange [dict get $found $name] 1 end]} {
+        fail "$mode: $key $name is [dict get $found $name] in the read-back, $value in $source_name"
+      }
+    }
+    dict for {name value} $found {
+      if {![dict exists $want $name]} {
+        fail "$mode: $key $name is $value in the read-back but not in $source_name"
+      }
+    }
+  }
+
+  # Port delays, bounds and hold exceptions
+  set wanted [dict get $expected delays]
+  set found [dict get $actual delays]
+  foreach name [lsort -unique [concat [dict keys $wanted] [dict keys $found]]] {
+    foreach field {direction clock min max} {
+      set want [expr {[dict exists $wanted $name $field] ? [dict get $wanted $name $field] : "none"}]
+      set got [expr {[dict exists $found $name $field] ? [dict get $found $name $field] : "none"}]
+      if {$field in {min max} && [string is double -strict $want] && [string is double -strict $got]} {
+        set same [expr {abs($want - $got) < 0.001}]
+      } else {
+        set same [expr {$want eq $got}]
+      }
+      if {!$same} {
+        set what [expr {$field in {min max} ? "$field delay" : $field}]
+        fail "$mode: $name: $what is $got in the read-back, $want in $source_name"
+      }
+    }
+  }
+  foreach key {bounds hold_free} {
+    set want [dict get $expected $key]
+    set got [dict get $actual $key]
+    foreach name [lsort -unique [concat [dict keys $want] [dict keys $got]]] {
+      set want_value [expr {[dict exists $want $name] ? [dict get $want $name] : "none"}]
+      set got_value [expr {[dict exists $got $name] ? [dict get $got $name] : "none"}]
+      if {$want_value ne $got_value && !([string is double -strict $want_value] && [string is double -strict $got_value] && abs($want_value - $got_value) < 0.001)} {
+        fail "$mode: $name: $key $got_value in the read-back, $want_value in $source_name"
+      }
+    }
+  }
+
+  set periods [lmap {name clock} [dict get $actual clocks] {format "%s %.1f ps" $name [lindex $clock 0]}]
+  puts "views: $mode: clocks [join $periods {, }], uncertainty [join [lmap {key value} [dict get $actual uncertainty] {format "%s %s" $key $value}] {, }]"
+  puts "views: $mode: case [join [lmap {name value} [dict get $actual case] {format "%s = %s" $name $value}] {, }], [dict size $found] ports with delays, [dict size [dict get $actual bounds]] with a bound"
+}
+
+if {$failures > 0} {
+  error "views: $failures failures"
+}
+puts "views: PASS"
