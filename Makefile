@@ -38,7 +38,7 @@ export DESIGN THREADS SUBCARRIERS RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIF
 include tools/make.mk
 
 .PHONY: all synth floorplan place cts route eco finish views picture ci early equiv signoff clean FORCE \
-	check_floorplan scan_sim reset_sim test_checks gates bus_plan check_bus_plan hold_correlation
+	check_floorplan scan_sim reset_sim test_checks gates bus_plan check_bus_plan hold_correlation hold_classes
 FORCE:
 
 all: finish
@@ -108,17 +108,20 @@ $(VIEWS)/scd_top.lef: $(RESULTS)/6_final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SH
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call run_layout,flow/views.tcl,views_$(corner));)
 
 # Read-back of the views in a top of one instance: pins against the pin plan,
-# and the SS model against the port budgets of the functional constraints
-.PHONY: check_views
+# the SS model against the port budgets of the functional constraints, the
+# FF model against hold at the ports, and each mode's SDC against its source
+.PHONY: check_views test_views
 check_views: views
 	$(call run_layout,scripts/check_views.tcl,check_views)
-	@grep '^views:' $(LOGS)/check_views.log
+	$(call run_layout,scripts/check_view_timing.tcl,check_view_timing)
+	@grep -h '^views:' $(LOGS)/check_views.log $(LOGS)/check_view_timing.log
 
-# Picture of the finished layout, drawn by OpenROAD from the DEF
-# and reduced for the README (runs/layout.png)
+# Picture of the finished layout for the README (runs/layout.png), with the
+# regions of the floorplan in colour over the dimmed standard cells
 picture: finish
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log
-	convert $(RESULTS)/reports/6_final.png -resize 800x -colors 64 runs/layout.png
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit scripts/picture.tcl > $(LOGS)/picture.log
+	convert $(RESULTS)/reports/6_final_cells.png -evaluate multiply 0.45 $(RESULTS)/reports/6_final_regions.png \
+		-compose lighten -composite -resize 800x -colors 64 runs/layout.png
 
 # Checks
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -163,7 +166,7 @@ equiv: $(EQUIV_STAGE)
 SIGNOFF_JOBS := 4
 
 signoff: finish views
-	$(MAKE) check_floorplan scan_sim reset_sim check_views
+	$(MAKE) check_floorplan scan_sim reset_sim check_views test_views
 	$(call own_check,check_bus_plan,$(MAKE) check_bus_plan)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record
 
@@ -175,14 +178,21 @@ hold_correlation: finish
 	HOLD_SIGNOFF_SPEF=$(SIGNOFF_RUN)/parasitics/FF.spef $(call run_layout,scripts/hold_correlation.tcl,hold_correlation)
 	python3 scripts/hold_correlation.py $(RESULTS)/reports/hold_correlation $(SIGNOFF_RUN)/timing/func/FF/sta.tsv
 
+# Hold ends and hold buffers by class on the routed design after its ECO
+hold_classes: eco
+	HOLD_CLASSES_DB=$(RESULTS)/5_eco.odb HOLD_CLASSES_SPEF=$(RESULTS)/5_eco.spef \
+	HOLD_CLASSES_OUT=$(RESULTS)/reports/5_eco_hold_classes.txt $(call run_layout,scripts/hold_classes.tcl,hold_classes)
+
 # Project checks on the placed design
 CHAIN_REPORT := $(RESULTS)/reports/3_place_scan_chains.txt
 
 check_floorplan: place
 	python3 scripts/check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
 
-scan_sim: place
-	python3 scripts/scan_shift_sim.py $(RESULTS)/3_place.v $(RESULTS)/3_place.def --work $(RESULTS)/checks/scan_shift
+# The chains are put in order of clock arrival in the clock tree stage, so
+# the shift is simulated on that stage's netlist.
+scan_sim: cts
+	python3 scripts/scan_shift_sim.py $(RESULTS)/4_cts.v $(RESULTS)/4_cts.def --work $(RESULTS)/checks/scan_shift
 
 reset_sim:
 	python3 scripts/reset_sim.py --work $(RESULTS)/checks/reset_x
@@ -203,6 +213,14 @@ bus_plan: eco
 check_bus_plan: $(BUS_PLAN)
 	python3 scripts/check_bus_plan.py runs/bus_plan.rst $(BUS_PLAN) doc/plan.rst
 
+# A damaged copy of a view must fail the timing read-back with the given
+# message. Arguments: case, view, variable that names the copy, modes whose
+# SDC is read, SS model, message.
+view_timing_case = sed -f tests/cases/$(1).sed $(2) > $(RESULTS)/checks/$(1)$(suffix $(2)) \
+	&& ! $(3)=$(RESULTS)/checks/$(1)$(suffix $(2)) VIEW_MODES='$(4)' VIEW_LIBERTY=$(5) \
+	$(call run_layout,scripts/check_view_timing.tcl,$(1)) \
+	&& grep -qF '$(6)' $(LOGS)/$(1).log
+
 # Each project check must fail on a damaged copy
 test_checks: place
 	! $(STAGE_GATE) tests/cases/stage_summary_failing.txt > /dev/null
@@ -215,6 +233,18 @@ test_checks: place
 		&& ! VIEW_LEF=$(RESULTS)/checks/views_pin_swapped.lef VIEW_LIBERTY=views/scd_top_SS.lib VIEW_PINS=views/scd_top_pins.txt \
 		$(call run_layout,scripts/check_views.tcl,check_views_damaged) \
 		&& grep -q 'fr_data\[0\]: on the east edge' $(LOGS)/check_views_damaged.log
+	$(call view_timing_case,views_ff_hold_failing,views/scd_top_FF.lib,VIEW_LIBERTY_FF,,views/scd_top_SS.lib,FAIL fr_valid: hold slack)
+	$(call view_timing_case,views_ff_min_arc_missing,views/scd_top_FF.lib,VIEW_LIBERTY_FF,,views/scd_top_SS.lib,FAIL sc_data[5]: arcs from clk)
+	$(call view_timing_case,views_ff_from_ss,views/scd_top_SS.lib,VIEW_LIBERTY_FF,,views/scd_top_SS.lib,arcs equal at FF and SS)
+
+# The mode SDCs are built, not committed, so their damaged copies are read
+# where the views are built
+test_views: views
+	mkdir -p $(RESULTS)/checks
+	$(call view_timing_case,views_func_min_dropped,$(VIEWS)/scd_top_func.sdc,VIEW_SDC_FUNC,func,$(VIEWS)/scd_top_SS.lib,FAIL func: fr_valid: min delay is none)
+	$(call view_timing_case,views_func_reference_unknown,$(VIEWS)/scd_top_func.sdc,VIEW_SDC_FUNC,func,$(VIEWS)/scd_top_SS.lib,names pin u_missing.flop)
+	$(call view_timing_case,views_shift_port_renamed,$(VIEWS)/scd_top_shift.sdc,VIEW_SDC_SHIFT,shift,$(VIEWS)/scd_top_SS.lib,sc_request[0])
+	$(call view_timing_case,views_shift_case_flipped,$(VIEWS)/scd_top_shift.sdc,VIEW_SDC_SHIFT,shift,$(VIEWS)/scd_top_SS.lib,FAIL shift: case scan_en is 0)
 
 clean:
 	rm -rf $(RESULTS) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early

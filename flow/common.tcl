@@ -71,6 +71,11 @@ proc read_extracted_parasitics {spef} {
 # Cells that repair must not choose, as in synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*}
 
+# Hold repair may use the delay cells, which give a buffer's delay two to
+# four times over in the same area. The stock list bars them with the other
+# weak cells. Their SLVT flavour stays barred: hold is no place for leakage.
+unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
 # M8 and M9 carry power only, and M1 is left to the cells' own pins. A new
 # floorplan sets the layers once its tracks exist.
 set signal_layers M2-M7

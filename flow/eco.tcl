@@ -30,8 +30,9 @@ write_stage_summary 5_eco_before
 # above sign-off's, at SRAM write-data ends, so with it the ECO pads every
 # end below 10.5 ps.
 set hold_margin [expr {[info exists ::env(ECO_PARASITICS)] ? 1 : 10.5}]
+source flow/hold_classes.tcl
+write_hold_classes $reports/5_eco_hold_classes_before.txt $hold_margin
 
-# Cells and connections as they stand before the repair
 proc connections {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -39,81 +40,96 @@ proc connections {net} {
   }
   return [lsort $pins]
 }
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-set wiring [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set wiring [$net getName] [connections $net]
+
+# Rounds of repair, each routed and extracted again. A padded end can lose
+# a few ps to its new wires once they are routed, which the next round
+# makes up.
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # Cells and connections as they stand before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-}
-
-# Repair
-# Unchanged cells are locked around the legalization, so that only new and
-# resized cells move.
-global_route -start_incremental
-
-# The scan_en tree is repaired with its case analysis lifted, as after the
-# clock tree.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
-set hold_options {}
-source_hook eco_repair
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [dict get $before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets whose pins changed, or that reach a new or resized cell, lose their
-# wires and are routed again. The incremental session may have taken some
-# wires off already.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set changed [expr {![dict exists $wiring [$net getName]] || [dict get $wiring [$net getName]] ne [connections $net]}]
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[[$iterm getInst] getMaster] getName]} {
-      set changed 1
+  set wiring [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set wiring [$net getName] [connections $net]
     }
   }
-  if {!$changed} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, $touched nets routed again"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-global_connect
 
-write_db $results/5_eco.odb
-write_def $results/5_eco.def
-write_verilog $results/5_eco.v
+  # Repair
+  # Unchanged cells are locked around the legalization, so that only new and
+  # resized cells move.
+  global_route -start_incremental
+
+  # The scan_en tree is repaired with its case analysis lifted, as after the
+  # clock tree.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup
+  set hold_options {}
+  source_hook hold_repair
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets whose pins changed, or that reach a new or resized cell, lose their
+  # wires and are routed again. The incremental session may have taken some
+  # wires off already.
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set changed [expr {![dict exists $wiring [$net getName]] || [dict get $wiring [$net getName]] ne [connections $net]}]
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $before $name] || [dict get $before $name] ne [[[$iterm getInst] getMaster] getName]} {
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, $touched nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+  detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  global_connect
+  write_db $results/5_eco.odb
+  write_def $results/5_eco.def
+  write_verilog $results/5_eco.v
+
+  # Timing on the new wires
+  read_extracted_parasitics $results/5_eco.spef
+  set hold_worst [sta::worst_slack -min]
+  puts [format "eco: round %d, hold %.1f ps, setup %.1f ps" $round $hold_worst [sta::worst_slack -max]]
+  if {$hold_worst >= $hold_margin - 0.05 || $touched == 0} {
+    break
+  }
+}
 
 # Timing after the ECO
-read_extracted_parasitics $results/5_eco.spef
 write_stage_summary 5_eco
+write_hold_classes $reports/5_eco_hold_classes.txt $hold_margin
 
 # Router violations of the ECO's route
 if {![file exists $reports/5_eco_drc.rpt]} {

@@ -67,7 +67,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+set hold_options {}
+source_hook hold_repair
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 file delete $reports/5_route_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion.rpt
@@ -99,6 +101,8 @@ set antennas [check_antennas -report_file $reports/5_route_antennas.txt]
 # Timing on extracted wires at both corners
 read_extracted_parasitics $results/5_route.spef
 write_stage_summary 5_route
+source flow/hold_classes.tcl
+write_hold_classes $reports/5_route_hold_classes.txt
 set summary [open $reports/5_route_summary.txt a]
 puts $summary "router_violations $violations"
 puts $summary "antenna_violations $antennas"
