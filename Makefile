@@ -38,7 +38,7 @@ export DESIGN THREADS SUBCARRIERS RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIF
 include tools/make.mk
 
 .PHONY: all synth floorplan place cts route eco finish views picture ci early equiv signoff clean FORCE \
-	check_floorplan scan_sim reset_sim test_checks gates bus_plan check_bus_plan hold_correlation hold_classes
+	check_floorplan scan_sim reset_sim test_checks gates bus_plan check_bus_plan hold_correlation hold_classes sram_clock
 FORCE:
 
 all: finish
@@ -183,6 +183,14 @@ hold_classes: eco
 	HOLD_CLASSES_DB=$(RESULTS)/5_eco.odb HOLD_CLASSES_SPEF=$(RESULTS)/5_eco.spef \
 	HOLD_CLASSES_OUT=$(RESULTS)/reports/5_eco_hold_classes.txt $(call run_layout,scripts/hold_classes.tcl,hold_classes)
 
+# Offset of each macro's clock against its channel registers, with the slacks
+# of its inputs and read registers, one corner a session
+SRAM_CLOCK_CORNERS := slow typical fast
+
+sram_clock: eco
+	$(foreach corner,$(SRAM_CLOCK_CORNERS),SRAM_CLOCK_CORNER=$(corner) $(call run_layout,scripts/sram_clock.tcl,sram_clock_$(corner));)
+	@grep -h '^sram clock:' $(foreach corner,$(SRAM_CLOCK_CORNERS),$(LOGS)/sram_clock_$(corner).log)
+
 # Project checks on the placed design
 CHAIN_REPORT := $(RESULTS)/reports/3_place_scan_chains.txt
 
@@ -217,7 +225,7 @@ check_bus_plan: $(BUS_PLAN)
 # message. Arguments: case, view, variable that names the copy, modes whose
 # SDC is read, SS model, message.
 view_timing_case = sed -f tests/cases/$(1).sed $(2) > $(RESULTS)/checks/$(1)$(suffix $(2)) \
-	&& ! $(3)=$(RESULTS)/checks/$(1)$(suffix $(2)) VIEW_MODES='$(4)' VIEW_LIBERTY=$(5) \
+	&& ! $(3)=$(RESULTS)/checks/$(1)$(suffix $(2)) VIEW_MODES='$(4)' VIEW_LIBERTY=$(5) VIEW_CLOCKS_DIR=$(dir $(5)) \
 	$(call run_layout,scripts/check_view_timing.tcl,$(1)) \
 	&& grep -qF '$(6)' $(LOGS)/$(1).log
 
@@ -230,7 +238,7 @@ test_checks: place
 	python3 scripts/test_check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
 	python3 scripts/test_simulations.py $(RESULTS)/3_place.v $(RESULTS)/3_place.def $(CHAIN_REPORT)
 	mkdir -p $(RESULTS)/checks && sed -f tests/cases/views_pin_swapped.sed views/scd_top.lef > $(RESULTS)/checks/views_pin_swapped.lef \
-		&& ! VIEW_LEF=$(RESULTS)/checks/views_pin_swapped.lef VIEW_LIBERTY=views/scd_top_SS.lib VIEW_PINS=views/scd_top_pins.txt \
+		&& ! VIEW_LEF=$(RESULTS)/checks/views_pin_swapped.lef VIEW_LIBERTY=views/scd_top_SS.lib VIEW_PINS=views/scd_top_pins.txt VIEW_CLOCKS_DIR=views \
 		$(call run_layout,scripts/check_views.tcl,check_views_damaged) \
 		&& grep -q 'fr_data\[0\]: on the east edge' $(LOGS)/check_views_damaged.log
 	$(call view_timing_case,views_ff_hold_failing,views/scd_top_FF.lib,VIEW_LIBERTY_FF,,views/scd_top_SS.lib,FAIL fr_valid: hold slack)

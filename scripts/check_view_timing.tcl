@@ -6,8 +6,29 @@ set slow_model [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) :
 set fast_model [expr {[info exists ::env(VIEW_LIBERTY_FF)] ? $::env(VIEW_LIBERTY_FF) : "$views/scd_top_FF.lib"}]
 set netlist_file [expr {[info exists ::env(VIEW_NETLIST)] ? $::env(VIEW_NETLIST) : "$views/scd_top.v"}]
 set modes [expr {[info exists ::env(VIEW_MODES)] ? $::env(VIEW_MODES) : "func shift"}]
+set clocks_file [expr {[info exists ::env(VIEW_CLOCKS_DIR)] ? $::env(VIEW_CLOCKS_DIR) : $views}]/scd_top_FF_clocks.txt
 set work $::env(RESULTS)/checks/view_timing
 file mkdir $work
+
+# Mean clock arrival at the block's registers at one corner, from the views
+proc read_mean_arrivals {file} {
+  if {![file exists $file]} {
+    error "views: no mean clock arrival file $file"
+  }
+  set means [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) ([-0-9.]+)$} $line -> clock value]} {
+      error "views: unreadable line '$line' in $file"
+    }
+    dict set means $clock $value
+  }
+  close $handle
+  return $means
+}
 
 set failures 0
 proc fail {message} {
@@ -435,16 +456,28 @@ dict for {name value} [dict get $budgets case] {
   set_case_analysis $value [get_ports $name]
 }
 
+# Port budgets count from the mean clock arrival at the block's registers,
+# given beside the model, plus the top's port driver on the clock
+set clock_means [read_mean_arrivals $clocks_file]
 set arrivals [dict create]
 dict for {name clock} $clocks {
   with_output_to_variable report {report_clock_latency -clock $name -include_internal_latency -scenes ff_hold}
-  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> early late]} {
+  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> first last]} {
     error "views: no clock tree path of $name in the FF model"
   }
-  set early [expr {$early * $early_derate}]
-  set late [expr {$late * $late_derate}]
+  with_output_to_variable report {report_clock_latency -clock $name -scenes ff_hold}
+  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> pin_early pin_late]} {
+    error "views: no clock latency of $name at the block's pin at FF"
+  }
+  if {![dict exists $clock_means $name]} {
+    error "views: $clocks_file gives no mean arrival of $name"
+  }
+  set mean [dict get $clock_means $name]
+  set early [expr {($pin_early + $mean) * $early_derate}]
+  set late [expr {($pin_late + $mean) * $late_derate}]
   dict set arrivals $name [list $early $late]
-  puts [format "views: %s reaches the block's registers from %.1f to %.1f ps at FF, derated" $name $early $late]
+  puts [format "views: %s reaches the block's registers from %.1f to %.1f ps at FF, mean %.1f ps, derated %.1f to %.1f" \
+    $name $first $last $mean $early $late]
 }
 dict for {options value} [dict get $budgets derates] {
   set_timing_derate {*}[dict keys $options] $value

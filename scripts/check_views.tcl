@@ -5,9 +5,30 @@ set views $::env(RESULTS)/views
 set lef_file [expr {[info exists ::env(VIEW_LEF)] ? $::env(VIEW_LEF) : "$views/scd_top.lef"}]
 set liberty_file [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : "$views/scd_top_SS.lib"}]
 set pin_order_file [expr {[info exists ::env(VIEW_PINS)] ? $::env(VIEW_PINS) : "$views/scd_top_pins.txt"}]
+set clocks_file [expr {[info exists ::env(VIEW_CLOCKS_DIR)] ? $::env(VIEW_CLOCKS_DIR) : $views}]/scd_top_SS_clocks.txt
 set budget_file $::env(SDC_FUNC)
 set work $::env(RESULTS)/checks/views
 file mkdir $work
+
+# Mean clock arrival at the block's registers at one corner, from the views
+proc read_mean_arrivals {file} {
+  if {![file exists $file]} {
+    error "views: no mean clock arrival file $file"
+  }
+  set means [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) ([-0-9.]+)$} $line -> clock value]} {
+      error "views: unreadable line '$line' in $file"
+    }
+    dict set means $clock $value
+  }
+  close $handle
+  return $means
+}
 
 set failures 0
 proc fail {message} {
@@ -490,20 +511,32 @@ dict for {name value} $held {
 }
 
 # The budgets count from the mean clock arrival at the block's registers,
-# which the model does not give. It gives the earliest and the latest
-# arrival (its clock tree paths), so we derate those like any other delay
-# and take the end that is worse for each check: the latest for input setup
-# and output hold, the earliest for output setup and input hold.
+# which the views give beside the model. The model's own clock tree paths
+# give only the earliest and the latest sink, and the early SRAM clock is
+# the earliest. The top's clock reaches the block's pin through the port
+# driver, which is added, and the arrival is derated like any other delay:
+# late for input setup and output hold, early for output setup and input
+# hold.
+set clock_means [read_mean_arrivals $clocks_file]
 set arrivals [dict create]
 dict for {name clock} $clocks {
   with_output_to_variable report {report_clock_latency -clock $name -include_internal_latency}
-  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> early late]} {
+  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> first last]} {
     error "views: no clock tree path of $name in the model"
   }
-  set early [expr {$early * $early_derate}]
-  set late [expr {$late * $late_derate}]
+  with_output_to_variable report {report_clock_latency -clock $name}
+  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> pin_early pin_late]} {
+    error "views: no clock latency of $name at the block's pin"
+  }
+  if {![dict exists $clock_means $name]} {
+    error "views: $clocks_file gives no mean arrival of $name"
+  }
+  set mean [dict get $clock_means $name]
+  set early [expr {($pin_early + $mean) * $early_derate}]
+  set late [expr {($pin_late + $mean) * $late_derate}]
   dict set arrivals $name [list $early $late]
-  puts [format "views: %s reaches the block's registers from %.1f to %.1f ps, derated" $name $early $late]
+  puts [format "views: %s reaches the block's registers from %.1f to %.1f ps, mean %.1f ps, derated %.1f to %.1f" \
+    $name $first $last $mean $early $late]
 }
 
 # The model's checks already hold the block's derates, but its delays do

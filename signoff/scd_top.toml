@@ -62,3 +62,7 @@ built = "build/scd_top/views/scd_top_*.lib"
 [[rebuilt]]
 committed = "views/scd_top_pins.txt"
 built = "build/scd_top/views/scd_top_pins.txt"
+
+[[rebuilt]]
+committed = "views/scd_top_*_clocks.txt"
+built = "build/scd_top/views/scd_top_*_clocks.txt"
