@@ -206,8 +206,9 @@ proc clock_offset {macro corner} {
 }
 
 # Each macro climbs one level at a time until its inputs meet hold at FF by
-# the ECO's margin and some room, with no buffer yet on them, or until one
-# more level would leave the write side less than the setup floor at SS.
+# 14 ps, the ECO's margin and room for the wires to come, with no buffer yet
+# on them, or until one more level would leave the write side less than the
+# setup floor at SS.
 set sram_hold_target 14.0
 set sram_setup_floor 80.0
 set climbing [dict keys $branches]
@@ -275,9 +276,9 @@ estimate_parasitics -placement
 # held back by up to 50 ps at FF. Where the port's buffer would leave over
 # 15 ps of that to hold repair, and setup has room, the buffer becomes a
 # delay cell (HB4xp67 gives about 25 ps more than BUFx2 at FF), which
-# takes the place of two or three hold cells. The 10.5 ps aimed at is the
+# takes the place of two or three hold cells. The 6.5 ps aimed at is the
 # hold margin of the ECO after routing.
-set port_hold_target 10.5
+set port_hold_target 6.5
 set port_delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set delayed_ports 0
 foreach buffer $port_buffer_insts {

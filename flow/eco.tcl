@@ -25,11 +25,11 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 write_stage_summary 5_eco_before
 
 # With sign-off's own parasitics a hold margin of 1 ps is enough, because
-# our timer then reads hold at most 0.9 ps above sign-off's. Our own
-# extraction gives the wires more capacitance and read hold up to 9.4 ps
-# above sign-off's, at SRAM write-data ends, so with it the ECO pads every
-# end below 10.5 ps.
-set hold_margin [expr {[info exists ::env(ECO_PARASITICS)] ? 1 : 10.5}]
+# our timer then reads hold at most 0.9 ps above sign-off's. On our own
+# extraction it read hold up to 4.9 ps above sign-off's over every end
+# under 40 ps, so with it the ECO pads every end below 6.5 ps. The margin
+# was 10.5 ps while long hold chains into the SRAMs read up to 9.4 ps high.
+set hold_margin [expr {[info exists ::env(ECO_PARASITICS)] ? 1 : 6.5}]
 source flow/hold_classes.tcl
 write_hold_classes $reports/5_eco_hold_classes_before.txt $hold_margin
 
