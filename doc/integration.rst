@@ -63,15 +63,28 @@ and the sign-off run holds them equal to the built ones.
      - ``views/scd_top_pins.txt``
      - ``make views``
      - Edge, pin, layer and centre of every signal pin. Committed.
+   * - Mean clock arrival
+     - ``views/scd_top_SS_clocks.txt``, ``_TT_clocks.txt``, ``_FF_clocks.txt``
+     - ``make views``
+     - Mean arrival of ``clk`` and ``cfg_clk`` at the block's registers at
+       each corner, from the clock pin without a driver. Every port budget
+       counts from it. Committed.
    * - Bus plan
      - ``runs/bus_plan.rst``
      - ``make bus_plan``
      - Measured on the routed database; ``make check_bus_plan`` compares it.
 
 ``make check_views`` reads the views back in a top of one ``scd_top``
-instance, with the platform's LEFs, the abstract and the SS model, and
-checks every pin's edge, layer and order against the pin plan and every port
-arc against the port budgets (run record "Hand-off views").
+instance, as a chip team would. With the platform's LEFs, the abstract and
+the SS model it checks every pin's edge, layer and order against the pin
+plan and every port arc against the setup and hold budgets. The FF model is
+timed for hold at every port and compared arc by arc with the SS model, and
+each mode's SDC is read by the timer in the top and compared with its
+source. The budgets count from the mean arrival in the clock files above,
+because the models' own clock tree paths give only the earliest sink (an
+SRAM clock pin) and the latest. ``make test_checks`` and ``make test_views``
+show each of these checks failing on a damaged copy (run record "Hand-off
+views").
 
 The timing models carry the block's derates in their setup and hold checks
 but not in their delays. The chip level must derate the models' delay arcs
@@ -191,20 +204,20 @@ In ``shift`` both clocks run at 10 ns. The budgets assume 22 ps of setup and
 8 ps of hold uncertainty on every clock.
 
 The clock insertion delay from each clock pin to the block's port registers,
-measured on the routed layout with our own extraction (run 16, the layout
-of the final sign-off run), is:
+measured on the routed layout with our own extraction (run 24, the layout
+of release 1.1), is:
 
 =======  =========================  =========================  ====================
-Corner   ``clk``, mean at the port  ``clk``, port registers    ``cfg_clk``, mean
+Corner   ``clk``, mean at the       ``clk``, port registers    ``cfg_clk``, mean
          registers                  against the mean
 =======  =========================  =========================  ====================
-SS       336.2 ps                   -8.0 to +10.8 ps           161.2 ps
-FF       195.5 ps                   -3.8 to +9.8 ps            98.0 ps
+SS       325.7 ps                   -12.7 to +17.3 ps          148.9 ps
+FF       190.0 ps                   -6.6 to +14.1 ps           88.2 ps
 =======  =========================  =========================  ====================
 
 These figures count the constraints' port driver. The timing models, which
-leave the driver to the chip, place the mean ``clk`` arrival at 313.1 ps at
-SS, 232.2 ps at TT and 186.3 ps at FF. ``cfg_clk`` is asynchronous to
+leave the driver to the chip, place the mean ``clk`` arrival at 297.4 ps at
+SS, 222.2 ps at TT and 179.3 ps at FF (the clock files above). ``cfg_clk`` is asynchronous to
 ``clk``, and the block crosses between them internally, so the chip need not
 balance the two.
 
@@ -360,9 +373,10 @@ There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``:
      - 90
 
 At 100 MHz a full load takes about 19.3 us. The chains are stitched by
-location after the first global placement, so their order changes with each
-placement, and the placement writes it to
-``build/scd_top/reports/3_place_scan_chains.txt``. Each flop takes its scan
+location after the first global placement and put in order of clock arrival
+once the clock tree is built, so their order changes with each layout. The
+clock tree stage writes it to
+``build/scd_top/reports/4_cts_scan_chains.txt``. Each flop takes its scan
 input from the inverted output of the flop before it, so the data inverts at
 every stage of a chain. The RTL ties ``scan_out`` low, so only netlists from
 placement on can shift. No capture mode is constrained and no test patterns
@@ -380,8 +394,9 @@ These items affect integration and are not closed:
 * The SRAM macro has no layout in the kit and only a typical timing view, so
   every figure on a path into or out of a macro, the power and the IR drop
   are estimates.
-* The timing models were read back at SS only, and no chip-level flow has
-  read the GDS, the netlist or the SPEF (run record "Hand-off views").
+* The timing models were read back at SS and FF, the TT model was not, and
+  no chip-level flow has read the GDS, the netlist or the SPEF (run record
+  "Hand-off views").
 * The block's constraints count port budgets from the mean clock arrival
   through a procedure that the sign-off installation provides. The
   chip-level SDC must carry the same budgets as plain delays, as the

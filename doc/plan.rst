@@ -644,11 +644,28 @@ boundary in the same cycle.
 
 The SRAM clock pins hang on the register tree and arrive early against their
 channel registers, which the read path gains and the write path pays (see
-Timing budgets). At FF the offset shrinks to about 31 ps, and hold into the
-macro needs 50 ps plus 10% plus 8 ps of uncertainty, 63 ps. The offset and a
-fast flop's clock-to-output of about 33 ps only just cover that, so hold is
-signed off at FF and each channel keeps room for one hold buffer per SRAM
-input: 74 inputs per macro, 2,072 in all.
+Timing budgets). Hold into the macro needs 50 ps plus 10% plus 8 ps of
+uncertainty, 63 ps at FF, and a fast flop's clock-to-output gives about
+35 ps of it. Each macro has a clock buffer of its own beside its clock pin.
+After the tree is built, the clock tree stage hangs that buffer one level
+higher in the register tree at a time, measuring each step, until the
+macro's inputs meet hold at FF by 14 ps with no hold cell, or until one more
+level would leave less than 80 ps of setup at SS on the write side. In the
+1.1 layout the macros hang two to five levels above the leaf of their
+channel registers and arrive 14 to 77 ps early at FF, 16 to 96 ps at TT
+and 18 to 129 ps at SS (``make sram_clock``, run record "Hold buffer
+recovery"). Each channel still has room for one hold cell per SRAM input,
+74 per macro.
+
+Every input port has a minimum delay of 0 from the mean clock arrival, so a
+register behind a port whose clock comes later than the mean needs its data
+held back by up to 50 ps at FF. The buffer that each input port has anyway
+becomes an HB4xp67 delay cell (about 25 ps more than a BUFx2 at FF) where
+hold needs it and setup has room, on 1,080 of the 1,227 buffered ports.
+Hold repair uses the HB delay cells in RVT and LVT, never SLVT, and pads
+only the ends that miss its margin. The ECO after routing pads every end
+below 6.5 ps on our own extraction, which reads hold at most 4.9 ps above
+sign-off's (run record "Hold correlation").
 
 ``cfg_clk`` enters at the north end of the west edge and has a separate
 small tree for the 90 flops of the register port's front end.
@@ -663,8 +680,12 @@ Test
 All flops are scan flops. There are 15 chains on ``clk`` of 1,927 or 1,928
 flops and one chain of 90 flops on ``cfg_clk`` (placement at 7). They are
 stitched by location after global placement, and no chain begins or ends on
-the first stage of a synchronizer. At the shift clock of 100 MHz one load
-takes about 19.3 us.
+the first stage of a synchronizer. Once the clock tree is built, each chain
+keeps its flops, head and tail and is put in order of falling clock arrival
+at FF, leaf by leaf in steps of 5 ps. A link between two leaves then always
+runs from a later clock to an earlier one, and its hold is met by the
+flop's own clock-to-output. At the shift clock of 100 MHz one load takes
+about 19.3 us.
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``scd_clock_gate``, with the
 test enable driven by ``scan_en`` so that all gates pass the clock in shift.

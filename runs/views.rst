@@ -218,13 +218,15 @@ The check was seen to fail on four bad inputs:
 What was not read
 -----------------
 
+This list is as of release 1.1. The reads that 1.1 added are in the last
+section.
+
 * The GDS and the netlist copies were not read by any top flow, and the SPEF
   was not used by a top timing run.
-* Only the SS model was read back. The TT and FF models were written but
-  not compared with anything, so hold at FF, where the block's hold is
-  signed off, is not checked through the views.
-* The mode SDCs were written but not read back, and the shift budgets were
-  not compared with the model.
+* The TT model was written but not compared with anything.
+* The shift budgets were read from the shift SDC and compared with their
+  source, but not timed through a model, since the models are written in
+  the functional mode only.
 * The reset inputs have model arcs, but their bound of one ``clk`` period
   ignores clock latency, which the model's arcs have already taken off, so
   the bound is not judged.
@@ -261,3 +263,80 @@ Scan outputs           16     70.7 (``scan_out[13]``)       100.6 (``scan_out[1]
 The pins were as before: 645 on the north edge and 945 on the south edge on
 M5, 528 on the east edge and 647 on the west edge on M4. The flat timing of
 this layout was not repeated beside the check.
+
+Release 1.1: the FF model, the mode SDCs and the mean arrival
+-------------------------------------------------------------
+
+The early SRAM clock of release 1.1 made the macros the earliest sinks of
+the models' clock tree paths: at SS the model's ``clk`` tree path now starts
+at 191 ps, against 296 ps in 1.0. The read-back above bounded the mean
+arrival by those ends, and on the first 1.1 layout (run 22) it failed 1,087
+port margins, down to -61 ps of hold at ``fr_data[598]``, that sign-off
+counts from the mean and passes. Each views session now also writes the
+mean clock arrival at the registers of its corner
+(``views/scd_top_SS_clocks.txt``, ``_TT_clocks.txt``, ``_FF_clocks.txt``,
+committed and held by the rebuilt check), and both read-backs count the
+budgets from it, with the top's port driver on the clock added and the
+constraints' derates applied. The margins are no longer bounds.
+
+``scripts/check_view_timing.tcl``, run by ``make check_views`` after the
+SS read-back, adds three checks in the same one-instance top:
+
+* The FF and SS models list the same pins, and each pin has at least as many
+  arcs at FF as at SS. Every arc is timed in both models with ideal input
+  slew and the 10 fF load, and every delay, pulse-width and period arc must
+  be faster at FF. This catches a fast model written with the slow
+  corner's delays.
+* Hold at every port is timed with the FF model under the functional
+  budgets (minimum delays 0, 8 ps of hold uncertainty, driver, load and
+  derates).
+* Each mode's SDC is read by the timer with ``read_sdc`` and any message
+  fails it. A delay that names a register clock pin inside the block as its
+  reference is moved onto the block instance's pin of the same clock, and
+  exceptions and derates that name only cells inside the block are set
+  aside after their objects are found in the netlist. The clocks,
+  uncertainties, case analysis on ``scan_en``, every port's delays and the
+  reset bounds are then compared with ``constraints/func.sdc`` and
+  ``shift.sdc``.
+
+On the views of run 24, the layout of release 1.1, both read-backs passed
+(``clk`` mean 297.4 ps at SS and 179.3 ps at FF, without driver). The FF
+model had 11,054 arcs, none equal to its SS twin and none slower. Each SDC
+applied 8,301 commands in the top with no message and set 6 aside, the same
+count as its source, and every figure matched.
+
+=====================  =====  ============================  ===========================  ===========================
+Port group             Ports  Setup at SS (ps)              Hold at SS (ps)              Hold at FF (ps)
+=====================  =====  ============================  ===========================  ===========================
+Framer                 643    123.3 (``fr_data[495]``)      22.7 (``fr_data[566]``)      7.3 (``fr_data[418]``)
+Subcarrier requests    7      201.0 (``sc_req[3]``)         49.0 (``sc_req[1]``)         13.5 (``sc_req[1]``)
+Subcarrier outputs     938    123.5 (``sc_data[350]``)      46.8 (``sc_data[71]``)       17.3 (``sc_data[146]``)
+Bus in                 528    80.7 (``rx_in_data[142]``)    31.5 (``rx_in_data[421]``)   7.1 (``rx_in_data[286]``)
+Bus out                528    64.7 (``rx_out_data[225]``)   56.5 (``rx_out_data[163]``)  22.5 (``rx_out_data[30]``)
+Register-port inputs   50     4294.2 (``cfg_req``)          19.8 (``cfg_wdata[13]``)     5.8 (``cfg_wdata[13]``)
+Register-port outputs  34     4255.5 (``cfg_rdata[3]``)     133.2 (``cfg_ack``)          54.1 (``cfg_ack``)
+Scan inputs            16     137.4 (``scan_in[12]``)       30.9 (``scan_in[5]``)        8.8 (``scan_in[5]``)
+Scan outputs           16     62.7 (``scan_out[8]``)        132.2 (``scan_out[1]``)      56.8 (``scan_out[1]``)
+=====================  =====  ============================  ===========================  ===========================
+
+The FF hold margins follow the ECO's hold margin of 6.5 ps on our own
+extraction. Each new check was seen to fail once on a damaged copy, with
+its own message:
+
+==============================================  =======================================================
+Damaged copy (``tests/cases/``)                 Message
+==============================================  =======================================================
+``views_ff_hold_failing.sed``, FF model         ``fr_valid: hold slack`` below 0 at FF
+``views_ff_min_arc_missing.sed``, FF model      ``sc_data[5]: arcs from clk, 1 in the FF model and 2``
+``views_ff_from_ss.sed``, SS model as FF        11,054 arcs equal at FF and SS
+``views_func_min_dropped.sed``, func SDC        ``func: fr_valid: min delay is none in the read-back``
+``views_func_reference_unknown.sed``            ``names pin u_missing.flop$_DFF_P_/CLK``
+``views_shift_port_renamed.sed``, shift SDC     the timer's message on ``sc_request[0]``
+``views_shift_case_flipped.sed``, shift SDC     ``shift: case scan_en is 0 in the read-back, 1``
+==============================================  =======================================================
+
+The first three run in ``make test_checks`` on the committed models, and the
+four SDC cases in ``make test_views`` on the built SDCs, which ``make
+signoff`` runs. The whole read-back takes about a minute, most of it in the
+arc comparison.
+
