@@ -225,8 +225,11 @@ Minor findings
        FF, where hold into the macros is judged.
      - Minor
      - The offset is judged at FF, and each channel keeps room for one hold
-       buffer per SRAM input, 2,072 at 28 macros.
-     - Run record of the clock tree, with hold at FF into the macros.
+       buffer per SRAM input, 2,072 at 28 macros. Each macro's clock buffer
+       is hung as high in the tree as its hold at FF needs, 14 to 77 ps
+       early at FF, and no SRAM input has a hold cell.
+     - ``make sram_clock`` at SS, TT and FF and the hold classes of the ECO
+       (run record "Hold buffer recovery").
    * - M11
      - The 8 um pass-through columns could not hold 528 flops with their
        input, hold and output buffers.
@@ -291,8 +294,9 @@ Second review
        no measured basis.
      - Serious
      - The 200 worst hold ends at FF were timed on both extractions. Only
-       the extractor differs, by up to 9.4 ps, so the ECO pads every end
-       below 10.5 ps.
+       the extractor differs, by up to 9.4 ps with the SRAM hold chains and
+       6.1 ps without them, so the ECO pads every end below 6.5 ps (10.5 ps
+       until release 1.1).
      - ``make hold_correlation`` (run record "Hold correlation"), and the
        slack check of the final whole run.
    * - R16

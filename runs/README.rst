@@ -26,16 +26,27 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 16     closure.rst, final flow          eco          +8.8      0         +10.5        2 tracks    0      18,314
 17     closure.rst, whole run, run 16   sign-off     +14.6     0         +7.9         n/a         0      18,314
 18     release-1.0.rst, release run     sign-off     +14.6     0         +7.9         n/a         0      18,314
+19     hold_recovery.rst, 1.0 classes   eco          +8.8      0         +10.5        2 tracks    0      18,314
+20     hold_recovery.rst, SRAM clock    eco          +6.4      0         +10.5        2 tracks    0      17,473
+21     hold_recovery.rst, failing only  eco          +24.5     0         +10.5        3 tracks    0      17,221
+22     hold_recovery.rst, whole flow    eco          +28.8     0         +10.5        1 track     0      17,205
+23     hold_recovery.rst, slack of 22   sign-off     +33.4     0         +8.7         n/a         n/a    17,205
+24     hold_recovery.rst, margin 6.5    eco          +39.2     0         +6.5         1 track     0      17,124
+25     hold_recovery.rst, slack of 24   sign-off     +46.0     0         +3.8         n/a         n/a    17,124
+26     release-1.1.rst, whole run       sign-off     +46.0     0         +3.8         n/a         0      17,124
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
 before any buffering. Runs 1 to 5 were at 8 subcarriers, the rest at 7. Runs
-7, 9 and 12 to 16 are on our own extraction, runs 8, 10, 11, 17 and 18 on
-sign-off's. Overflow in runs 13 to 16 is the global route's total over the
+7, 9, 12 to 16, 19 to 22 and 24 are on our own extraction, runs 8, 10,
+11, 17, 18, 23, 25 and 26 on sign-off's. Runs 19 to 21 start from the
+placement of release 1.0. Overflow in runs 13 to 16 is the global route's total over the
 adjusted capacity, one track on each edge, which the detailed router
 cleared. Runs 14 to 16 each stand for several builds that the closure record
 lists; the row gives the last. Cell area
 leaves out the macros unless marked. The bus plan of the routed design is in
 ``bus_plan.rst``, the freeze of the RTL and its surviving mutant in
 ``rtl_freeze.rst``, the hand-off views in ``views.rst``, the hold correlation
-in ``hold_correlation.rst`` and release 1.0 in ``release-1.0.rst``.
+in ``hold_correlation.rst``, release 1.0 in ``release-1.0.rst``, the hold
+buffers by class in ``hold_recovery.rst`` and release 1.1 in
+``release-1.1.rst``.

@@ -216,6 +216,32 @@ All 39,572 under 40 ps, our extraction   -28.24    +6.62     -0.10
 With the SRAM registers beside their macros the write-data wires are short,
 so the largest optimism fell from 9.4 ps to 6.6 ps, inside the margin.
 
+Release 1.1
+-----------
+
+Release 1.1 took the hold chains off the SRAM inputs and padded far fewer
+ends (run record "Hold buffer recovery"). ``make hold_correlation`` ran on
+its first whole layout (run 22, ECO margin 10.5 ps) against that layout's
+sign-off slack run (run 23), and again on the layout with the lower margin
+(run 24) against run 25. Flow minus sign-off, at FF:
+
+===========  =======================================  ========  ========  =========
+Layout       Ends                                     Min (ps)  Max (ps)  Mean (ps)
+===========  =======================================  ========  ========  =========
+Run 22       200 worst, our extraction                -0.06     +3.00     +0.87
+Run 22       200 worst, sign-off's SPEF               -1.89     +0.15     -0.02
+Run 22       All 37,994 under 40 ps, our extraction   -21.37    +4.90     +0.23
+Run 24       200 worst, our extraction                -1.19     +3.73     +0.24
+Run 24       200 worst, sign-off's SPEF               -0.94     +0.14     -0.42
+Run 24       All 38,274 under 40 ps, our extraction   -22.80    +6.12     +0.16
+===========  =======================================  ========  ========  =========
+
+Run 22 read at most 4.9 ps of optimism, so the ECO margin went from 10.5 to
+6.5 ps. On the layout that this margin built the largest optimism was
+6.1 ps, still inside it, and sign-off read +3.8 ps of hold at FF against
++8.7 ps with the old margin. The ends of the largest differences are no
+longer at the SRAMs, which have no hold cells now.
+
 Not run
 -------
 
