@@ -34,12 +34,13 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 24     hold_recovery.rst, margin 6.5    eco          +39.2     0         +6.5         1 track     0      17,124
 25     hold_recovery.rst, slack of 24   sign-off     +46.0     0         +3.8         n/a         n/a    17,124
 26     release-1.1.rst, whole run       sign-off     +46.0     0         +3.8         n/a         0      17,124
+27     release-1.1.rst, release run     sign-off     +46.0     0         +3.8         n/a         0      17,124
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
 before any buffering. Runs 1 to 5 were at 8 subcarriers, the rest at 7. Runs
 7, 9, 12 to 16, 19 to 22 and 24 are on our own extraction, runs 8, 10,
-11, 17, 18, 23, 25 and 26 on sign-off's. Runs 19 to 21 start from the
+11, 17, 18, 23 and 25 to 27 on sign-off's. Runs 19 to 21 start from the
 placement of release 1.0. Overflow in runs 13 to 16 is the global route's total over the
 adjusted capacity, one track on each edge, which the detailed router
 cleared. Runs 14 to 16 each stand for several builds that the closure record

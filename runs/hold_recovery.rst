@@ -11,10 +11,12 @@ target of 1.0 stay as they were.
 Hold ends of release 1.0
 ------------------------
 
-``make hold_classes`` gives every hold end a class by its pin and by the
-start of its worst hold path, and gives every hold buffer the class of the
-ends that it reaches through buffers alone. Run 19 applied it to the 1.0 ECO
-database on our extraction (buffers, area and leakage), and to the 1.0 clock
+The class report (``flow/hold_classes.tcl``, which each stage now writes
+and ``make hold_classes`` runs on any routed database) gives every hold end
+a class by its pin and by the start of its worst hold path, and gives every
+hold buffer the class of the ends that it reaches through buffers and
+inverters. Run 19 applied it to the 1.0 ECO database on our extraction
+(buffers, area and leakage), and called it inside a copy of the 1.0 clock
 tree stage stopped just before hold repair (worst slack before repair, on
 placement estimates, against that stage's 4 ps margin). Leakage is at FF, as
 the class report reads it. The fakeram macro has no inputs beyond the three
@@ -111,6 +113,24 @@ Run    Change                                        Hold buffers  Cells    Setu
 24     ECO hold margin 6.5 ps                        1,059         94,418   +39.2     +6.5     1 track     17,124
 25     Sign-off slack of run 24                      1,059         94,418   +46.0     +3.8     n/a         17,124
 =====  ============================================  ============  =======  ========  =======  ==========  =============
+
+Each change was judged at the clock tree and at routing by the class
+reports of the stages. Ends below the clock tree's margin of 4 ps and the
+worst slack are before its hold repair, on placement estimates. Buffer
+counts are the totals after each stage. The row of release 1.0 takes its
+figures before repair from run 19.
+
+=====  ====================  ==========  ===========  ===========  ===========
+Run    Before repair at      Worst ps    After clock  After        After ECO
+       the tree, ends below              tree         routing
+       4 ps
+=====  ====================  ==========  ===========  ===========  ===========
+18     4,363                 -36.5       11,643       14,583       15,941
+20     1,261                 -43.3       3,029        6,929        7,036
+21     571                   -38.2       860          1,838        2,394
+22     356                   -17.5       498          1,045        1,812
+24     233                   -0.1        531          902          1,059
+=====  ====================  ==========  ===========  ===========  ===========
 
 Run 20 showed where the rest came from. At the clock tree 1,261 ends failed
 and took 2,986 buffers, and after global routing 53 failing ends took 3,853,

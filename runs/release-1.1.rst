@@ -1,11 +1,14 @@
 Release 1.1
 ===========
 
-Release 1.1 of Carberry-SCD has the function, outline, constraints and
-targets of release 1.0 (commit ``eb1697e``), and recovers the hold buffers
-at their causes (run record "Hold buffer recovery"): 1,059 hold cells
-against 15,941. Its design and flow are those of commit ``08569ef``, which
-run 26 built and signed off from a clean checkout.
+Release 1.1 of Carberry-SCD is commit ``b7c4369`` (tag ``v1.1``). It has the
+function, outline, constraints and targets of release 1.0 (commit
+``eb1697e``), and recovers the hold buffers at their causes (run record
+"Hold buffer recovery"): 1,059 hold cells against 15,941. Its design and
+flow are those of commit ``08569ef``, which run 26 built and signed off
+from a clean checkout. The commits between them change only documents and
+records. The release run checked ``b7c4369`` with the release bars, under
+which any open item fails.
 
 Run 26
 ------
@@ -30,6 +33,26 @@ constrained, sdc, gatesim, drc, mutants and goals. The record check wrote
 17 figures into ``runs/signoff.csv``, which is committed as it was written.
 The layout is the same as that of run 24: the two builds wrote
 byte-identical ECO DEF files.
+
+Run 27
+------
+
+The clone of run 26 was then brought to ``b7c4369`` by ``git pull``, where
+``make finish views`` found nothing to redo, and the release run was made
+on its build::
+
+    signoff run signoff/scd_top.toml -j 4 --release --out build/signoff/release
+
+It took 78 minutes and gave::
+
+    SIGNOFF PASS scd_top: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+Every check of run 26 passed again, and the record check found all 19 of
+its items within their bounds of the committed ``runs/signoff.csv``. Not
+applicable were frozen (no ECO freezes the design), antenna (the kit has
+no antenna rules), levels (the block is one level) and faults (none is
+listed). The figures were those of run 26.
 
 CI (``.ci/run``, ``make ci``) passed on ``08569ef`` in a fresh clone with an
 empty HOME in 13 minutes.
@@ -58,7 +81,9 @@ Line and branch coverage               100% and 98.3%           100% and 98.3%
 What was not run
 ----------------
 
-The DRC deck ran on the windows that the sign-off command draws, and the
+The project's own checks passed in run 26 on the same build and were not
+repeated for the release run. The DRC deck ran on the windows that the
+sign-off command draws, and the
 markers of the rules that stock blocks break too were not judged. ASAP7 has
 no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and
 extracted no device. The SRAM macro has no layout, only its LEF, and a
