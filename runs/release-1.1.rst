@@ -57,6 +57,24 @@ listed). The figures were those of run 26.
 CI (``.ci/run``, ``make ci``) passed on ``08569ef`` in a fresh clone with an
 empty HOME in 13 minutes.
 
+Lines of the release run's report (run 27):
+
+.. code-block:: text
+
+    setup/func/SS      0.045951 ns (at least 0), g_sc[4].u_build.pilot_distance[0]$_DFFE_PP_/QN
+                       to g_sc[4].u_build.choice_data[70]$_DFF_P_/D
+    hold/func/FF       0.003839 ns (at least 0), fr_data[566] to u_input.token_q[566]$_DFF_P_/D
+    output_hold/func/FF 0.03505 ns (at least 0), g_sc[1].u_build.output_data[18]$_DFF_P_/QN to sc_data[146]
+    port_skew/func/SS/clk 0.018522 ns (at most 0.037035), u_input.token_q[260]$_DFF_P_/CLK at 0.3449,
+                       mean 0.3264; 0 of 2649 port registers over
+    drop/VDD           2.3627 % (at most 3), 16.5 mV at passthru_repeater_172_2 (124.659, 75.33)
+    drop/VSS           2.4304 % (at most 3), 17 mV at passthru_repeater_174_2 (124.659, 75.6)
+    total              242.2 mW on the run test=workload, mode func, corner TT
+
+The worst setup path is the builder's pilot distance into its word choice,
+as in 1.0, and the worst hold end is a framer input register, padded on our
+extraction to the ECO's margin of 6.5 ps.
+
 Main figures
 ------------
 
