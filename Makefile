@@ -7,11 +7,17 @@ SHELL := /bin/bash
 DESIGN  := scd_top
 THREADS := 8
 
-# Trial size for synthesis alone. Left empty, synthesis keeps the RTL's
-# default, which the testbench and sign-off use.
-SUBCARRIERS :=
+# Configuration: scd_top is the released block at the RTL's default size of
+# seven subcarriers, scd_top_sc8 the derivative at eight. Each has its own
+# design file, sign-off configuration and build folder.
+CONFIG := scd_top
+DESIGN_FILE := $(if $(filter $(DESIGN),$(CONFIG)),design.json,designs/$(CONFIG).json)
+CONFIG_SUFFIX := $(patsubst $(DESIGN)%,%,$(CONFIG))
+ifeq ($(wildcard signoff/$(CONFIG).toml),)
+$(error no configuration signoff/$(CONFIG).toml)
+endif
 
-RESULTS := build/$(DESIGN)
+RESULTS := build/$(CONFIG)
 LOGS    := $(RESULTS)/logs
 HASHES  := $(RESULTS)/hashes
 
@@ -21,7 +27,11 @@ NETLIST      := $(RESULTS)/1_synth.v
 SDC_FUNC     := constraints/func.sdc
 SDC_SHIFT    := constraints/shift.sdc
 HOOKS        := tools/hooks
-RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("$(1)") or []))')
+RTL_FILES    := $(call design_key,files)
+RTL_INCLUDES := $(call design_key,inc)
+RTL_DEFINES  := $(call design_key,defines)
+RTL_HEADERS  := $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*.svh))
 
 # Slow corner, three threshold flavours, then the SRAM macro
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -33,7 +43,7 @@ LIBERTY_SLOW := $(foreach vt,L R SL,\
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
 	$(LIB_DIR)/fakeram_256x64.lib
 
-export DESIGN THREADS SUBCARRIERS RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIFT HOOKS RTL_FILES LIBERTY_SLOW
+export DESIGN DESIGN_FILE THREADS RTL_INCLUDES RTL_DEFINES RESULTS PLATFORM_DIR NETLIST SDC_FUNC SDC_SHIFT HOOKS RTL_FILES LIBERTY_SLOW
 
 include tools/make.mk
 
@@ -53,7 +63,7 @@ refresh_hash = mkdir -p $(HASHES); \
 synth: $(NETLIST)
 
 $(HASHES)/synth: FORCE
-	@$(call refresh_hash,$@,$(TOOL_VERSIONS) $(SUBCARRIERS) $(RTL_FILES) $(LIBERTY_SLOW),$(RTL_FILES) $(SYNTHESIS_INPUTS) $(SDC_FUNC))
+	@$(call refresh_hash,$@,$(TOOL_VERSIONS) $(RTL_DEFINES) $(RTL_FILES) $(LIBERTY_SLOW),$(RTL_FILES) $(RTL_HEADERS) $(SYNTHESIS_INPUTS) $(SDC_FUNC))
 
 $(NETLIST): $(HASHES)/synth
 	@mkdir -p $(LOGS)
@@ -121,30 +131,39 @@ check_views: views
 picture: finish
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit scripts/picture.tcl > $(LOGS)/picture.log
 	convert $(RESULTS)/reports/6_final_cells.png -evaluate multiply 0.45 $(RESULTS)/reports/6_final_regions.png \
-		-compose lighten -composite -resize 800x -colors 64 runs/layout.png
+		-compose lighten -composite -resize 800x -colors 64 runs/layout$(CONFIG_SUFFIX).png
 
 # Checks
-CI_CHECKS := lock,design,bench,coverage,mutants
+# The released configuration gets coverage, mutants and the tests of the
+# project's checks as well. Both sizes share the RTL and the bench.
+CI_CONFIGS := scd_top scd_top_sc8
+CI_CHECKS_RELEASED := lock,design,bench,coverage,mutants
+CI_CHECKS_DERIVED := lock,design,bench
+CI_CHECKS := $(if $(CONFIG_SUFFIX),$(CI_CHECKS_DERIVED),$(CI_CHECKS_RELEASED))
 
 # CI runs the flow through detailed routing and its ECO; the GDS is left to
 # make finish.
 CI_STAGE := $(if $(filter eco:%,$(REACHED)),eco,$(if $(filter route:%,$(REACHED)),route,$(LAST_STAGE)))
 
+.PHONY: ci_config
 ci:
-	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/signoff/ci
+	$(foreach config,$(CI_CONFIGS),$(MAKE) ci_config CONFIG=$(config) &&) true
+
+ci_config:
+	signoff run signoff/$(CONFIG).toml --only $(CI_CHECKS) --out build/signoff/ci$(CONFIG_SUFFIX)
 	$(MAKE) $(CI_STAGE)
 	$(MAKE) gates
 	$(MAKE) early
 	$(MAKE) equiv EQUIV_STAGE=$(CI_STAGE)
-	$(MAKE) check_floorplan scan_sim reset_sim test_checks
-	$(call own_check,check_bus_plan,$(MAKE) check_bus_plan)
+	$(MAKE) check_floorplan scan_sim reset_sim $(if $(CONFIG_SUFFIX),,test_checks)
+	$(call own_check,check_bus_plan$(CONFIG_SUFFIX),$(MAKE) check_bus_plan)
 
 # A project check that fails passes CI only while signoff/pending lists its key.
 own_check = $(2) || { grep -qw '^$(1)' signoff/pending 2>/dev/null \
 	&& echo "OPEN $(1): failing, listed in signoff/pending"; }
 
 # Negative slack, router violations and antennas that signoff/pending does not list
-STAGE_GATE := python3 scripts/check_stage.py
+STAGE_GATE := python3 scripts/check_stage.py --key-suffix '$(CONFIG_SUFFIX)'
 
 gates: $(CI_STAGE)
 	$(STAGE_GATE) $(RESULTS)/reports/3_place_summary.txt --require wns_ps
@@ -156,23 +175,29 @@ gates: $(CI_STAGE)
 		--require wns_ps hold_wns_ps router_violations antenna_violations)
 
 early: $(EARLY_STAGE)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(CONFIG).toml --early $(EARLY_INPUT)
 
 equiv: $(EQUIV_STAGE)
 	$(call run_equivalence,$(EQUIV_NETLIST),$(RESULTS)/equiv)
 
 # The whole sign-off: the project's own checks first, then the sign-off
-# command, which records its figures in runs/signoff.csv.
+# command. The released configuration records its figures in
+# runs/signoff.csv.
 SIGNOFF_JOBS := 4
+SIGNOFF_RECORD := $(if $(CONFIG_SUFFIX),,--record)
 
+# A failing project check does not stop the sign-off command, so that a
+# layout that is not yet closed still gets its whole run.
 signoff: finish views
-	$(MAKE) check_floorplan scan_sim reset_sim check_views test_views
-	$(call own_check,check_bus_plan,$(MAKE) check_bus_plan)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record
+	status=0; \
+	$(MAKE) -k check_floorplan scan_sim reset_sim check_views test_views || status=1; \
+	$(call own_check,check_bus_plan$(CONFIG_SUFFIX),$(MAKE) check_bus_plan) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	exit $$status
 
 # Hold at FF on the flow's own extraction beside sign-off's, on the finished
 # layout and a sign-off run of it (SIGNOFF_RUN)
-SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+SIGNOFF_RUN ?= build/signoff/$(CONFIG)
 
 hold_correlation: finish
 	HOLD_SIGNOFF_SPEF=$(SIGNOFF_RUN)/parasitics/FF.spef $(call run_layout,scripts/hold_correlation.tcl,hold_correlation)
@@ -203,11 +228,12 @@ scan_sim: cts
 	python3 scripts/scan_shift_sim.py $(RESULTS)/4_cts.v $(RESULTS)/4_cts.def --work $(RESULTS)/checks/scan_shift
 
 reset_sim:
-	python3 scripts/reset_sim.py --work $(RESULTS)/checks/reset_x
+	python3 scripts/reset_sim.py --design $(DESIGN_FILE) --work $(RESULTS)/checks/reset_x
 
 # Bus plan measured on the routed design after its ECO, which the finish
 # stage only fills
 BUS_PLAN := $(RESULTS)/reports/bus_plan.json
+BUS_PLAN_RECORD := runs/bus_plan$(CONFIG_SUFFIX).rst
 BUS_PLAN_INPUTS := BUS_PLAN_LAYOUT=$(RESULTS)/5_eco.def BUS_PLAN_PARASITICS=$(RESULTS)/5_eco.spef
 
 $(BUS_PLAN): $(RESULTS)/5_eco.odb scripts/bus_plan.tcl $(SDC_FUNC)
@@ -215,11 +241,11 @@ $(BUS_PLAN): $(RESULTS)/5_eco.odb scripts/bus_plan.tcl $(SDC_FUNC)
 
 # Rewrites the committed bus plan from the present routed design
 bus_plan: eco
-	$(BUS_PLAN_INPUTS) BUS_PLAN_RECORD=runs/bus_plan.rst $(call run_layout,scripts/bus_plan.tcl,bus_plan)
+	$(BUS_PLAN_INPUTS) BUS_PLAN_RECORD=$(BUS_PLAN_RECORD) $(call run_layout,scripts/bus_plan.tcl,bus_plan)
 
 # The committed bus plan must match the routed design and the plan's rules
 check_bus_plan: $(BUS_PLAN)
-	python3 scripts/check_bus_plan.py runs/bus_plan.rst $(BUS_PLAN) doc/plan.rst
+	python3 scripts/check_bus_plan.py $(BUS_PLAN_RECORD) $(BUS_PLAN) doc/plan.rst
 
 # A damaged copy of a view must fail the timing read-back with the given
 # message. Arguments: case, view, variable that names the copy, modes whose
@@ -234,7 +260,7 @@ test_checks: place
 	! $(STAGE_GATE) tests/cases/stage_summary_failing.txt > /dev/null
 	! $(STAGE_GATE) $(RESULTS)/reports/3_place_summary.txt --require wns_ps \
 		--clock-report tests/cases/clock_offsets_failing.txt > /dev/null
-	$(if $(filter route:%,$(REACHED)),$(MAKE) $(BUS_PLAN) && python3 scripts/test_check_bus_plan.py runs/bus_plan.rst $(BUS_PLAN) doc/plan.rst)
+	$(if $(filter route:%,$(REACHED)),$(MAKE) $(BUS_PLAN) && python3 scripts/test_check_bus_plan.py $(BUS_PLAN_RECORD) $(BUS_PLAN) doc/plan.rst)
 	python3 scripts/test_check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
 	python3 scripts/test_simulations.py $(RESULTS)/3_place.v $(RESULTS)/3_place.def $(CHAIN_REPORT)
 	mkdir -p $(RESULTS)/checks && sed -f tests/cases/views_pin_swapped.sed views/scd_top.lef > $(RESULTS)/checks/views_pin_swapped.lef \
@@ -255,4 +281,4 @@ test_views: views
 	$(call view_timing_case,views_shift_case_flipped,$(VIEWS)/scd_top_shift.sdc,VIEW_SDC_SHIFT,shift,$(VIEWS)/scd_top_SS.lib,FAIL shift: case scan_en is 0)
 
 clean:
-	rm -rf $(RESULTS) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early
+	rm -rf $(RESULTS) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early

@@ -14,7 +14,7 @@
     "rtl/scd_regs.sv",
     "rtl/scd_top.sv"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407},
     {"port": "cfg_clk", "period_ns": 8.0, "target_ns": 8.0}
@@ -28,7 +28,8 @@
       "tb/scd_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb",
+      "rtl"
     ],
     "data": [],
     "timescale": "1ns/1ps",

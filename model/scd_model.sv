@@ -1,8 +1,10 @@
 // Reference model of scd_top at its ports, one clk cycle at a time
+`include "scd_size.svh"
+
 package scd_model_pkg;
 
   // Must equal the design's parameter; every run checks it against the ID register
-  localparam int SUBCARRIERS = 7;
+  localparam int SUBCARRIERS = `SCD_SUBCARRIERS;
   localparam int MAX_SUBCARRIERS = 8;
   localparam int TOKENS = 20;
   localparam int ROWS = 8;

@@ -1,6 +1,8 @@
 // Carberry-SCD subcarrier frame distributor, flat top level
+`include "scd_size.svh"
+
 module scd_top #(
-  parameter int SUBCARRIERS = 7
+  parameter int SUBCARRIERS = `SCD_SUBCARRIERS
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -176,3 +176,23 @@ Starting utilization                    61.9%
 
 The 2:1 width is the larger, so it sets the core, and the height follows from
 the area. These are the figures for the limits' outline.
+
+The size define
+---------------
+
+The derivative at eight subcarriers needs the RTL top, the reference model and
+the testbench built at one size from one setting. Before this change the size
+stood twice, as the default of ``SUBCARRIERS`` in ``rtl/scd_top.sv`` and as a
+constant of the model package, and synthesis took a third value of its own.
+
+The size is now the define ``SCD_SUBCARRIERS``. ``rtl/scd_size.svh`` gives it
+the default of 7 when no define is set, and both ``rtl/scd_top.sv`` (the
+parameter's default) and ``model/scd_model.sv`` include it. A design file sets
+the size with ``"defines"`` for the RTL and the bench
+(``designs/scd_top_sc8.json`` sets 8), and synthesis, the equivalence
+reference and the four-state reset simulation take the same list. No other
+line of the RTL changed.
+
+At the default the synthesized netlist is the same file as release 1.1's:
+``make synth`` gave a ``build/scd_top/1_synth.v`` that ``cmp`` found equal,
+byte for byte, to the netlist of run 26.

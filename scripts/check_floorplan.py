@@ -2,6 +2,7 @@
 """Holds a placed scd_top to the floorplan, pin, scan and layer targets of the plan."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -29,10 +30,17 @@ class ParseError(Exception):
 
 
 def rtl_subcarriers():
-    top = Path(__file__).resolve().parent.parent / "rtl" / "scd_top.sv"
-    match = re.search(r"parameter\s+int\s+SUBCARRIERS\s*=\s*(\d+)", top.read_text())
+    # The configuration's define, else the default of the size header
+    root = Path(__file__).resolve().parent.parent
+    design = json.loads((root / os.environ.get("DESIGN_FILE", "design.json")).read_text())
+    for define in design.get("defines") or []:
+        name, _, value = define.partition("=")
+        if name == "SCD_SUBCARRIERS":
+            return int(value)
+    header = root / "rtl" / "scd_size.svh"
+    match = re.search(r"`define\s+SCD_SUBCARRIERS\s+(\d+)", header.read_text())
     if match is None:
-        raise ParseError(f"no SUBCARRIERS default in {top}")
+        raise ParseError(f"no SCD_SUBCARRIERS default in {header}")
     return int(match.group(1))
 
 

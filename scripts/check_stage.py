@@ -53,6 +53,7 @@ def main():
                         help="keys that the summary must hold, and the only ones judged")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
     parser.add_argument("--clock-report", help="a stage's reports/<stage>_clocks.txt")
+    parser.add_argument("--key-suffix", default="", help="appended to every pending key, one for each configuration")
     arguments = parser.parse_args()
 
     summary = Path(arguments.summary)
@@ -74,6 +75,7 @@ def main():
     for key, pending, meaning in LIMITS:
         if key not in figures or key not in arguments.require:
             continue
+        pending += arguments.key_suffix
         value = figures[key]
         bad = value > 0 if key in COUNTS else value < 0
         if not bad:
@@ -84,11 +86,11 @@ def main():
             print(f"FAIL {meaning}: {value:g}")
             failures += 1
     if arguments.clock_report:
-        failures += check_clock_offsets(Path(arguments.clock_report), excused)
+        failures += check_clock_offsets(Path(arguments.clock_report), excused, "clock_offsets" + arguments.key_suffix)
     return 1 if failures else 0
 
 
-def check_clock_offsets(path, excused):
+def check_clock_offsets(path, excused, pending):
     if not path.exists():
         print(f"FAIL {path}: missing")
         return 1
@@ -104,8 +106,8 @@ def check_clock_offsets(path, excused):
             failures += 1
         elif offsets[key] <= CLOCK_OFFSET_LIMIT_PS:
             print(f"PASS {meaning}: {offsets[key]:g} ps (at most {CLOCK_OFFSET_LIMIT_PS:g})")
-        elif "clock_offsets" in excused:
-            print(f"OPEN {meaning}: {offsets[key]:g} ps, listed in signoff/pending as clock_offsets")
+        elif pending in excused:
+            print(f"OPEN {meaning}: {offsets[key]:g} ps, listed in signoff/pending as {pending}")
         else:
             print(f"FAIL {meaning}: {offsets[key]:g} ps (at most {CLOCK_OFFSET_LIMIT_PS:g})")
             failures += 1

@@ -1,0 +1,51 @@
+include = "signoff/scd_top_sc8.limits.toml"
+design = "designs/scd_top_sc8.json"
+
+[vars]
+layout = "6_final"
+
+[files]
+synth = "build/scd_top_sc8/1_synth.v"
+def = "build/scd_top_sc8/$layout.def"
+gds = "build/scd_top_sc8/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after a first placement"
+
+# Register-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_flag", "u_regs.answer_flag"]
+reason = "four-phase handshake flags, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_we", "u_regs.request_addr", "u_regs.request_wdata"]
+reason = "request fields held in cfg_clk from before the request flag rises until the answer is seen; clk loads them only once the synchronized flag is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_err", "u_regs.answer_rdata"]
+reason = "answer held in clk from before the answer flag rises until the request flag falls; cfg_clk loads it only once the synchronized flag is high"
+
+# Pin resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous at the pins; rst_n enters u_reset_sync, cfg_rst_n enters u_regs.u_cfg_reset_sync and u_regs.u_handshake_reset_sync"
