@@ -13,7 +13,10 @@ mkdir -p "$work/in"
 work=$(realpath "$work")
 
 # Reference without the scan outputs, which the RTL ties low
-gatesyn ref --top "$DESIGN" $(printf -- '--lib %s ' $LIBERTY_SLOW) --remove-port scan_out \
+read_options=()
+for folder in $RTL_INCLUDES; do read_options+=(-I "$folder"); done
+for define in $RTL_DEFINES; do read_options+=(-D "$define"); done
+gatesyn ref --top "$DESIGN" $(printf -- '--lib %s ' $LIBERTY_SLOW) --remove-port scan_out "${read_options[@]}" \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES
 
 # The netlist keeps scan_out as an inner wire, so that both designs have the
