@@ -48,7 +48,7 @@ export DESIGN DESIGN_FILE THREADS RTL_INCLUDES RTL_DEFINES RESULTS PLATFORM_DIR 
 include tools/make.mk
 
 .PHONY: all synth floorplan place cts route eco finish views picture ci early equiv signoff clean FORCE \
-	check_floorplan scan_sim reset_sim test_checks gates bus_plan check_bus_plan hold_correlation hold_classes sram_clock
+	check_floorplan scan_sim reset_sim bench_size test_checks gates bus_plan check_bus_plan hold_correlation hold_classes sram_clock
 FORCE:
 
 all: finish
@@ -157,6 +157,7 @@ ci_config:
 	$(MAKE) equiv EQUIV_STAGE=$(CI_STAGE)
 	$(MAKE) check_floorplan scan_sim reset_sim $(if $(CONFIG_SUFFIX),,test_checks)
 	$(call own_check,check_bus_plan$(CONFIG_SUFFIX),$(MAKE) check_bus_plan)
+	$(if $(CONFIG_SUFFIX),,$(call own_check,bench_size,$(MAKE) bench_size))
 
 # A project check that fails passes CI only while signoff/pending lists its key.
 own_check = $(2) || { grep -qw '^$(1)' signoff/pending 2>/dev/null \
@@ -230,6 +231,13 @@ scan_sim: cts
 reset_sim:
 	python3 scripts/reset_sim.py --design $(DESIGN_FILE) --work $(RESULTS)/checks/reset_x
 
+# Every bench run at another number of subcarriers, with the throughput
+# figures that the specification gives at that size
+BENCH_SIZE := 4
+
+bench_size:
+	python3 scripts/bench_size.py --size $(BENCH_SIZE) --design $(DESIGN_FILE) --work $(RESULTS)/checks/bench_size_$(BENCH_SIZE)
+
 # Bus plan measured on the routed design after its ECO, which the finish
 # stage only fills
 BUS_PLAN := $(RESULTS)/reports/bus_plan.json
@@ -257,6 +265,10 @@ view_timing_case = sed -f tests/cases/$(1).sed $(2) > $(RESULTS)/checks/$(1)$(su
 
 # Each project check must fail on a damaged copy
 test_checks: place
+	mkdir -p $(RESULTS)/checks && ! python3 scripts/bench_size.py --size 7 --run +test=nosuch \
+		--work $(RESULTS)/checks/bench_size_failing > $(RESULTS)/checks/bench_size_failing.txt
+	grep -q '^FAIL bench at 7 subcarriers: run nosuch, in_bits_per_cycle missing, out_peak_bits_per_cycle missing' \
+		$(RESULTS)/checks/bench_size_failing.txt
 	! $(STAGE_GATE) tests/cases/stage_summary_failing.txt > /dev/null
 	! $(STAGE_GATE) $(RESULTS)/reports/3_place_summary.txt --require wns_ps \
 		--clock-report tests/cases/clock_offsets_failing.txt > /dev/null

@@ -192,7 +192,11 @@ Minor findings
      - At ``SUBCARRIERS`` = 4 the throughput figure had no defined map.
      - Minor
      - It is taken on the most slots the map accepts, 16 per row.
-     - Not covered, because the bench runs at the built size of 7 only.
+     - ``make bench_size BENCH_SIZE=4`` runs every bench run at 4, and all
+       of them pass. The run 'workload' maps 13 slots a row, the most that
+       its evenly rotated map fits under the mapping rule, and gives 416
+       bits a cycle with no word dropped, so the check against 512 fails
+       at 4.
    * - M6
      - The reset wording included the pass-through, whose latency is fixed
        by its neighbours.
@@ -248,7 +252,13 @@ Minor findings
      - At 4 the figure is taken with 31 slots per subcarrier, 496 bits a
        cycle, the most that the rule lets in for good (run record "First
        synthesis and the number of subcarriers").
-     - Not covered, because the bench runs at the built size of 7 only.
+     - ``make bench_size BENCH_SIZE=4``: the run 'workload' reads 416, not
+       496, because it sends a pilot every 7 words with strobes 613 cycles
+       apart. The rule then allows 109.5 bits a cycle, 27 slots per
+       subcarrier, and the evenly rotated map places 26. The 496 of the
+       fix assumes pilots off. Both are below 512, so the figure check
+       fails at 4 (run 31), and the miss is listed in ``signoff/pending``
+       as ``bench_size``.
 
 
 Second review

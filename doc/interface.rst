@@ -829,7 +829,10 @@ subcarrier up to 128 bits per cycle. At ``SUBCARRIERS`` = 4 the map holds
 at most 16 slots a row (512 bits), but a subcarrier with all 32 of its
 calendar slots would bring 128 bits a cycle, more than the mapping rule
 allows once the marker takes its word, so 31 slots each (496 bits a cycle)
-is the most that can be mapped for good there. The testbench reports
+is the most that can be mapped for good there with pilots off. Pilots lower
+it further. The testbench's workload sends a pilot every 7 words, so at 4
+its map takes 13 slots a row and measures 416 bits a cycle (run 31). The
+testbench reports
 two figures, counting payload as tokens with their ``sc_fill`` bit clear in
 payload halves, and not markers, pilots or padding.
 

@@ -549,20 +549,21 @@ use M4 and M6, and vertical runs M5 and M7.
      - 325 um
      - M6 over the macro field, east to west
      - Stage 1 in the east column, stage 2 in the west column, one BUFx4
-       repeater per bit in the inner channels of groups 6, 4, 2 and 0
-       (2,112 in all, locked)
+       repeater per bit in every second inner channel from the east, those
+       of groups 6, 4, 2 and 0 (groups 7, 5, 3 and 1 at 8), 2,112 in all,
+       locked
    * - Token broadcast
-     - 828
+     - 828 (849 at 8)
      - 335 um
      - M4 and M6 inside the north band
      - Launch at the lookup register, capture in the steering lane register
    * - Packer to queue
-     - 7 x 258
+     - 7 x 258 (8 x 258 at 8)
      - 65 um
      - M5 and M7 over each group's upper macros
      - Packer output register, write buffer
    * - Queue to builder
-     - 7 x 258
+     - 7 x 258 (8 x 258 at 8)
      - 70 um
      - M5 and M7 over each group's lower macros
      - Channel read registers, prefetch
@@ -570,9 +571,9 @@ use M4 and M6, and vertical runs M5 and M7.
      - 1
      - 280 um
      - M5 to M7, north centre to the south band
-     - Pin register, centre register, 7 leaf registers
+     - Pin register, centre register, a leaf register per subcarrier
    * - Subcarrier output
-     - 7 x 134
+     - 7 x 134 (8 x 134 at 8)
      - 30 um
      - M2 to M5 inside the south band, down to the pins
      - Builder output register above its pins

@@ -322,6 +322,14 @@ def plan_text(path):
     return text, flat
 
 
+def size_variant(text, subcarriers):
+    # A plan figure with its value at another size, as in "828 (849 at 8)"
+    match = re.fullmatch(r"(.+?) \((.+) at (\d)\)", text)
+    if match is None:
+        return text
+    return match.group(2) if int(match.group(3)) == subcarriers else match.group(1)
+
+
 def plan_buses(text):
     match = re.search(r"\nRouting and bus plan\n-+\n(.*?)(?:\n\S[^\n]*\n-+\n|\Z)", text, re.S)
     if match is None:
@@ -357,7 +365,7 @@ def rules(measurement, plan_path):
         if bus is None:
             check(f"plan bus {title} measured", False, "missing from the measurement")
             continue
-        plan_bits = bits.replace(",", "")
+        plan_bits = size_variant(bits, subcarriers).replace(",", "")
         check(f"plan bus {title} measured", plan_bits == bits_text(bus, subcarriers),
               f"{bits_text(bus, subcarriers)} bits, plan {bits}")
 
@@ -494,14 +502,16 @@ def rules(measurement, plan_path):
                 f"{group['distance_um']} um" for group in groups))
 
     # Pass-through repeaters in the named inner channels, one per bit
-    match = re.search(r"one BUFx4 repeater per bit in the inner channels of groups ([\d, and]+?) \(([\d,]+) in all", flat)
+    match = re.search(r"one BUFx4 repeater per bit in every second inner channel from the east, "
+                      r"those of groups ([\d, and]+?) \(groups ([\d, and]+?) at (\d)\), ([\d,]+) in all", flat)
     found = station_places(measurement, "Pass-through", r"stage 1 to stage 2", "launch")
     if match is None or not found:
         check("pass-through repeaters in the planned channels", False,
               "the plan names no repeater channels" if match is None else "no such stage measured")
     else:
-        groups = [int(group) for group in re.findall(r"\d+", match.group(1))]
-        total = int(match.group(2).replace(",", ""))
+        named = match.group(2) if int(match.group(3)) == subcarriers else match.group(1)
+        groups = [int(group) for group in re.findall(r"\d+", named)]
+        total = int(match.group(4).replace(",", ""))
         stage = found[0][0]
         counts = dict((place, count) for place, count in stage["repeater_regions"])
         per_channel = [counts.get(f"channel {group}", 0) for group in groups]

@@ -657,6 +657,13 @@ module scd_tb;
     end
   endfunction
 
+  // Below seven subcarriers a random map gets fewer slots a row, so that each subcarrier
+  // carries the load that it has at seven. Otherwise a busy subcarrier goes above the
+  // mapping rule and its queue drops words, which only the run 'peak' expects.
+  function automatic int slots_per_row(int at_seven);
+    return SUBCARRIERS < 7 ? at_seven * SUBCARRIERS / 7 : at_seven;
+  endfunction
+
   // Each row holds counts[s] slots of subcarrier s at random places. With vary set, a row
   // may hold one more or one less, so that a calendar need not carry whole words and a
   // swap can find a partial word.

@@ -197,7 +197,7 @@ task automatic test_frames();
 
   // Three slots a row for a modulator that requests every cycle, one for the others
   foreach (counts[s])
-    counts[s] = s != skipping && (s >= 1 && s <= 3 || s == late || s == sparse) ? 1 : 3;
+    counts[s] = s >= 1 && s <= 3 || s == late || s == sparse ? 1 : 3;
   weighted_map(plan, counts);
   load_map(1, plan);
   start_traffic(60);
@@ -442,15 +442,15 @@ task automatic test_registers();
   cfg_read_expect(ADDR_STATUS, 32'h4);
   cfg_write(ADDR_SWAP, 32'h0, 1);
   cfg_write(ADDR_SWAP, 32'h1, 1);
-  map_write(1, 60, 4, 1);
-  map_write(0, 60, 4, 1);
+  map_write(1, 60, 3, 1);
+  map_write(0, 60, 3, 1);
   start_traffic(100);
   wait_cycles(100);
   cfg_read_expect(ADDR_SWAP, 32'h1);
   cfg_read_expect(ADDR_STATUS, 32'h8);
-  map_write(1, 61, 4, 1);
-  map_write(0, 61, 4);
-  cfg_read_expect(map_addr(0, 61), 32'h0000_0104);
+  map_write(1, 61, 3, 1);
+  map_write(0, 61, 3);
+  cfg_read_expect(map_addr(0, 61), 32'h0000_0103);
 
   // Commit pending: the builder set and every COMMIT write are refused
   cfg_write(ADDR_COMMIT, 32'h0);
@@ -494,7 +494,9 @@ task automatic test_registers();
     plan[i] = i < 2 * TOKENS && i % TOKENS < 4 * SUBCARRIERS ? i % TOKENS % SUBCARRIERS : -1;
   load_map(0, plan);
   swap_to(0);
-  wait_cycles(4000);
+  // At eight subcarriers the least-mapped queue takes four tokens a calendar,
+  // so it needs about 4,400 cycles to fill and drop.
+  wait_cycles(5000);
   valid_percent = 0;
   wait_cycles(100);
   for (int s = 0; s < SUBCARRIERS; s++) begin
@@ -592,7 +594,7 @@ task automatic test_zeros();
   settings.fill = '0;
   zero_tokens = 1;
   subcarrier_list(all);
-  partial_map(plan, 16, all);
+  partial_map(plan, slots_per_row(16), all);
   load_map(1, plan);
   request_all(REQUEST_RANDOM, 80);
   start_frames(200);
@@ -630,7 +632,7 @@ task automatic configure_traffic(int spacing);
   cfg_read(ADDR_SWAP, rdata);
   bank = rdata[0] ? 0 : 1;
   subcarrier_list(all);
-  partial_map(plan, 12, all);
+  partial_map(plan, slots_per_row(12), all);
   load_map(bank, plan);
   request_all(REQUEST_ALWAYS);
   start_frames(250);
