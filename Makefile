@@ -48,7 +48,7 @@ export DESIGN DESIGN_FILE THREADS RTL_INCLUDES RTL_DEFINES RESULTS PLATFORM_DIR 
 include tools/make.mk
 
 .PHONY: all synth floorplan place cts route eco finish views picture ci early equiv signoff clean FORCE \
-	check_floorplan scan_sim reset_sim bench_size test_checks gates bus_plan check_bus_plan hold_correlation hold_classes sram_clock
+	check_floorplan scan_sim reset_sim bench_size test_checks gates bus_plan check_bus_plan hold_correlation hold_classes sram_clock slvt_slack
 FORCE:
 
 all: finish
@@ -208,6 +208,11 @@ hold_correlation: finish
 hold_classes: eco
 	HOLD_CLASSES_DB=$(RESULTS)/5_eco.odb HOLD_CLASSES_SPEF=$(RESULTS)/5_eco.spef \
 	HOLD_CLASSES_OUT=$(RESULTS)/reports/5_eco_hold_classes.txt $(call run_layout,scripts/hold_classes.tcl,hold_classes)
+
+# SLVT cells by the setup slack through them, with trial swaps to LVT
+slvt_slack: eco
+	SLVT_SLACK_DB=$(RESULTS)/5_eco.odb SLVT_SLACK_SPEF=$(RESULTS)/5_eco.spef \
+	SLVT_SLACK_OUT=$(RESULTS)/reports/5_eco_slvt_slack.txt $(call run_layout,scripts/slvt_slack.tcl,slvt_slack)
 
 # Offset of each macro's clock against its channel registers, with the slacks
 # of its inputs and read registers, one corner a session

@@ -19,6 +19,13 @@ the mapping rule, so the block keeps its 640 bits a cycle of input (about 91
 bits a cycle per subcarrier). The run record "First synthesis and the number
 of subcarriers" (``runs/synthesis.rst``) has the counts at 4 to 8.
 
+A second configuration, ``scd_top_sc8``, builds the same RTL at 8, the size
+that the specification describes, with 32 macros and an ID of 0x5CD1_0008.
+The define ``SCD_SUBCARRIERS`` sets the size of the RTL top, the reference
+model and the testbench together. With the frozen RTL, synthesis at 8 gives
+89,325 cells, 9% over the estimate (run record "Eight subcarriers: first
+layout and sign-off", ``runs/sc8.rst``).
+
 Figures below are at ``SUBCARRIERS`` = 7 unless a table says otherwise.
 Figures marked as estimates come from our arithmetic, the kit's SS Liberty
 and the macro's typical-only model. Measured figures name the run record in
@@ -387,37 +394,52 @@ counting each flop at the size of its scan flop, and rounds the width to
 0.432 um (a common multiple of the site and the M5 pitch) and the height to
 whole rows.
 
-Applied to the netlist at 7, the rule gave this outline (run record
-"Placement", section "Placement at SUBCARRIERS = 7"):
+Applied to the frozen netlist, the rule gave these outlines (run records
+"Placement", section "Placement at SUBCARRIERS = 7", and "Eight subcarriers:
+first layout and sign-off"):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``SUBCARRIERS`` = 7
+     - ``SUBCARRIERS`` = 8
    * - Standard-cell area, flops as scan flops
      - 15,552 um2
-   * - Macros, 28 x 16.72 x 42 um
-     - 19,663 um2
+     - 17,503 um2
+   * - Macros, 16.72 x 42 um each
+     - 19,663 um2 (28)
+     - 22,472 um2 (32)
    * - Core area at 62%
      - 56,798 um2
+     - 64,475 um2
    * - Width at 2:1
      - 337.04 um
+     - 359.10 um
    * - Width of the macro field (below)
      - 334.54 um
+     - 378.55 um
    * - Core
      - 337.392 x 168.480 um (2.00:1)
+     - 378.864 x 170.370 um (2.22:1)
    * - Die, with a 2.16 um margin
      - 341.712 x 172.800 um
+     - 383.184 x 174.690 um
    * - Utilization at the floorplan
+     - 61.9%
      - 61.9%
    * - Utilization placed
      - 63.7%
+     - 63.6%
 
 At 7 the 2:1 width just exceeds the field's width, so the ratio sets the
-outline. At 8 the field (374 um) was wider than the 2:1 width, and the first
-estimate gave about 375 x 173 um. The height stacks as 30.24 um of south
-band, 88.10 um of macro field and 50.14 um of north band.
+outline. The height stacks as 30.24 um of south band, 88.10 um of macro
+field and 50.14 um of north band. At 8 the field is wider than the 2:1
+width, so it sets the width, and the north band grows to 52.03 um. Inner
+channels of 8 um, the least that the field rules allow, would give a 2.13:1
+core, but at the clock tree stage they missed setup by 120 ps on a queue's
+write-buffer select into its channel and needed 274 more hold cells, so the
+9 um channel stays at both sizes.
 
 
 Macro field
