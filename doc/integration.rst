@@ -389,8 +389,12 @@ Open items
 These items affect integration and are not closed:
 
 * The block has seven subcarrier ports. A wavelength that needs eight
-  modulators needs the block rebuilt with ``SUBCARRIERS`` = 8, about 89,000
-  cells in synthesis against the specification's estimate of 82,000.
+  modulators needs the block at ``SUBCARRIERS`` = 8, the configuration
+  ``scd_top_sc8``: 89,325 cells in synthesis against the specification's
+  estimate of 82,000, and a 383.184 x 174.690 um die with eight subcarrier
+  port groups on the south edge. It is laid out to GDS but not signed off
+  (setup at SS misses by 2.5 ps on one end), and its hand-off views are not
+  built yet (run record "Eight subcarriers: first layout and sign-off").
 * The SRAM macro has no layout in the kit and only a typical timing view, so
   every figure on a path into or out of a macro, the power and the IR drop
   are estimates.

@@ -35,12 +35,17 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 25     hold_recovery.rst, slack of 24   sign-off     +46.0     0         +3.8         n/a         n/a    17,124
 26     release-1.1.rst, whole run       sign-off     +46.0     0         +3.8         n/a         0      17,124
 27     release-1.1.rst, release run     sign-off     +46.0     0         +3.8         n/a         0      17,124
+28     sc8.rst, first build at 8        eco          +3.3      0         +6.6         1 track     0      19,253
+29     sc8.rst, 8 um channels           clock tree   -120.1    -1,435    n/a          n/a         n/a    n/a
+30     sc8.rst, whole run at 8          sign-off     -2.5      -2.5      +2.5         n/a         0      19,253
+31     sc8.rst, bench at 4, 7 and 8     bench        n/a       n/a       n/a          n/a         n/a    n/a
+32     sc8.rst, run 30 repeated         sign-off     -2.5      -2.5      +2.5         n/a         0      19,253
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
-before any buffering. Runs 1 to 5 were at 8 subcarriers, the rest at 7. Runs
-7, 9, 12 to 16, 19 to 22 and 24 are on our own extraction, runs 8, 10,
-11, 17, 18, 23 and 25 to 27 on sign-off's. Runs 19 to 21 start from the
+before any buffering. Runs 1 to 5 and 28 to 32 were at 8 subcarriers, the rest at 7, and runs 28 to 32 are of the configuration ``scd_top_sc8``. Runs
+7, 9, 12 to 16, 19 to 22, 24 and 28 are on our own extraction, runs 8, 10,
+11, 17, 18, 23, 25 to 27, 30 and 32 on sign-off's. Runs 19 to 21 start from the
 placement of release 1.0. Overflow in runs 13 to 16 is the global route's total over the
 adjusted capacity, one track on each edge, which the detailed router
 cleared. Runs 14 to 16 each stand for several builds that the closure record
@@ -49,5 +54,5 @@ leaves out the macros unless marked. The bus plan of the routed design is in
 ``bus_plan.rst``, the freeze of the RTL and its surviving mutant in
 ``rtl_freeze.rst``, the hand-off views in ``views.rst``, the hold correlation
 in ``hold_correlation.rst``, release 1.0 in ``release-1.0.rst``, the hold
-buffers by class in ``hold_recovery.rst`` and release 1.1 in
-``release-1.1.rst``.
+buffers by class in ``hold_recovery.rst``, release 1.1 in
+``release-1.1.rst`` and the block at 8 subcarriers in ``sc8.rst``.

@@ -42,6 +42,14 @@ clock ratio, so it stays listed here instead of getting a test.
      - A second MAP write that starts within 16 ``clk`` cycles of the
        refused one
 
+At 8 subcarriers the draw is a different one, and its mutant 91 survives
+too (whole sign-off runs 30 and 32 of ``scd_top_sc8``, 29 of 30 and 19 of 20
+caught). It inverts ``wr_valid`` in the line of ``g_sc[3].u_pack`` that sets
+``pad_waiting``, so a padded word that must wait behind a full word is
+dropped. It changes what the subcarrier port shows, so it needs a better test,
+a swap that empties each subcarrier in turn right behind a full word. That
+test is not written yet, and the mutant stays listed here until it is.
+
 In mutant 5 the entry's flops load at the falling edge of ``clk`` instead of
 the next rising edge. The gate's latch is open while ``clk`` is high, so it
 holds the same enable, and the data is the same ``map_wr_entry``. The entry
