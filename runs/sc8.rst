@@ -387,7 +387,7 @@ Runs
 ==  ==========================================================  =========================
 28  ``make finish CONFIG=scd_top_sc8``, 8 threads, to GDS         ``build/scd_top_sc8``
 29  inner channels of 8 um, to the clock tree                   scratch build
-30  ``signoff run signoff/scd_top_sc8.toml -j 4``, whole          ``build/signoff``
+30  ``signoff run signoff/scd_top_sc8.toml -j 4``, whole          ``build/signoff/scd_top_sc8``
 31  ``make bench_size`` at 4, 7 and 8                             ``build/bench_size``
-32  run 28 rebuilt, and run 30 repeated                         ``build/signoff``
+32  run 28 rebuilt, and run 30 repeated                         ``build/signoff/scd_top_sc8``
 ==  ==========================================================  =========================
