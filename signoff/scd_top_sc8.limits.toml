@@ -90,3 +90,10 @@ min = 640.0
 [[goal]]
 figure = "bench_out_peak_bits_per_cycle"
 min = 128.0
+
+# Outline, fixed at the first layout at SUBCARRIERS = 8: 62% starting
+# utilization of the netlist at 8, with the width that the 32-macro field
+# needs, gives a 383.184 x 174.690 um die (66,938.4 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 66940.0
