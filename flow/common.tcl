@@ -56,15 +56,62 @@ source $platform/setRC.tcl
 # the platform's clock figure.
 set_wire_rc -clock -layer M5
 
+# Constraints against the wires in place
+# The port budgets count from the register whose clock arrives nearest the
+# mean, which the SDC's helper picks from the parasitics loaded at the time
+# the SDC is read. Picked before the wires were loaded, that register sat
+# 3 ps before the mean at SS and 5 ps before it at FF on the routed block at
+# 8 subcarriers, so the flow read setup on the inputs 3 ps high and padded
+# them for hold that sign-off does not ask for. Each stage therefore reads
+# the constraints again once its parasitics are in place, and reports the
+# pick against the mean at every corner.
+proc read_constraints {label} {
+  global corners results
+  read_sdc $::env(SDC_FUNC)
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return
+  }
+  set report [open $results/reports/${label}_port_reference.txt w]
+  puts $report "# Port budget reference of $label: the register that the constraints count from, its clock arrival and the mean at the registers (ps)"
+  puts $report [format "%-8s %-8s %9s %9s %7s  %s" clock corner mean reference offset register]
+  foreach clock {clk cfg_clk} {
+    set pin [lindex [at_mean_arrival $clock] 3]
+    foreach corner $corners {
+      set mean [mean_clock_arrival $clock $corner]
+      set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
+      with_output_to_variable text {report_arrival {*}$scene -digits 3 $pin}
+      set rising [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock]
+      if {![regexp $rising $text -> early late]} {
+        error "constraints: no rising arrival of $clock at [get_full_name $pin] at $corner"
+      }
+      set arrival [expr {($early + $late) / 2}]
+      puts $report [format "%-8s %-8s %9.2f %9.2f %7.2f  %s" $clock $corner $mean $arrival \
+        [expr {$arrival - $mean}] [get_full_name $pin]]
+    }
+  }
+  close $report
+}
+
 # Parasitics of the routed wires
 # Every corner reads the same extraction. Sign-off also extracts once and
-# times SS, TT and FF on that one file.
-proc read_extracted_parasitics {spef} {
-  global platform corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+# times SS, TT and FF on that one file. The constraints are read again on
+# these wires, and the SPEF once more after them, because a load set after
+# the SPEF is timed wrongly until it is read again.
+proc read_spef_all_corners {spef} {
+  global corners
   foreach corner $corners {
     read_spef -corner $corner $spef
+  }
+}
+
+proc read_extracted_parasitics {spef {label ""}} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef_all_corners $spef
+  if {$label ne ""} {
+    read_constraints $label
+    read_spef_all_corners $spef
   }
 }
 

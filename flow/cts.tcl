@@ -189,7 +189,8 @@ foreach macro $macros {
 
 # Timing of the SRAM clock
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+read_constraints 4_cts_tree
 source flow/clock_reports.tcl
 proc pin_group_slack {pins kind corner} {
   set path [find_timing_paths -path_delay $kind -scene $corner -to $pins]
@@ -267,7 +268,8 @@ source flow/scan_reorder.tcl
 # The port budgets now count from the mean arrival of the registers, which
 # the SDC's helper finds once clock_tree_built is set.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+read_constraints 4_cts
 estimate_parasitics -placement
 
 # Delay cells as port buffers

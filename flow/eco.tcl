@@ -19,8 +19,11 @@ remove_fillers
 if {[info exists ::env(ECO_PARASITICS)]} {
   read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
   read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+  read_constraints 5_eco_before
+  read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+  read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 } else {
-  read_extracted_parasitics $results/5_eco_before.spef
+  read_extracted_parasitics $results/5_eco_before.spef 5_eco_before
 }
 write_stage_summary 5_eco_before
 
@@ -119,7 +122,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   write_verilog $results/5_eco.v
 
   # Timing on the new wires
-  read_extracted_parasitics $results/5_eco.spef
+  read_extracted_parasitics $results/5_eco.spef 5_eco
   set hold_worst [sta::worst_slack -min]
   puts [format "eco: round %d, hold %.1f ps, setup %.1f ps" $round $hold_worst [sta::worst_slack -max]]
   if {$hold_worst >= $hold_margin - 0.05 || $touched == 0} {

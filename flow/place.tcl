@@ -33,6 +33,20 @@ repair_design
 repair_timing -setup
 detailed_placement
 
+# Repair again from legal positions
+# Repair puts its buffers where the wires want them, over the macro field
+# too, and legalization then moves those into a channel. At 8 subcarriers
+# that took two buffers of the write-buffer count of queue 0 44 um away and
+# left it at -80.6 ps. Where legalization leaves a failing end, a second
+# repair works from the legal placement. Its few-cell mode could not mend
+# that path, so the repair is the full one.
+estimate_parasitics -placement
+if {[sta::worst_slack -max] < 0} {
+  puts [format "place: %.1f ps after legalization, repaired again" [sta::worst_slack -max]]
+  repair_timing -setup
+  detailed_placement
+}
+
 # Stations that legalization pushed back into a channel
 source flow/band_stations.tcl
 if {[llength $band_registers] > 0} {

@@ -62,6 +62,8 @@ global_route -allow_congestion -verbose
 # no overflow.
 set hold_margin 4
 estimate_parasitics -global_routing
+read_constraints 5_route_global
+estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
@@ -99,7 +101,7 @@ close $report
 set antennas [check_antennas -report_file $reports/5_route_antennas.txt]
 
 # Timing on extracted wires at both corners
-read_extracted_parasitics $results/5_route.spef
+read_extracted_parasitics $results/5_route.spef 5_route
 write_stage_summary 5_route
 source flow/hold_classes.tcl
 write_hold_classes $reports/5_route_hold_classes.txt

@@ -48,7 +48,10 @@ if {[file extension $layout] eq ".odb"} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# The port budgets count from the register nearest the mean clock
+# arrival, picked on the wires loaded when the constraints are read.
 set ::clock_tree_built 1
+read_spef $parasitics
 read_sdc $::env(SDC_FUNC)
 read_spef $parasitics
 

@@ -24,10 +24,12 @@ source flow/hold_classes.tcl
 
 # Parasitics of the routed wires when given, else placement estimates
 if {$spef ne ""} {
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  read_spef_all_corners $spef
+  read_constraints hold_classes
+  read_spef_all_corners $spef
 } else {
+  estimate_parasitics -placement
+  read_constraints hold_classes
   estimate_parasitics -placement
 }
 

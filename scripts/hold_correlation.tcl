@@ -21,13 +21,13 @@ set ends_report {report_checks -path_delay min -scene fast -group_path_count 100
 
 # The flow's own extraction, read at both corners as the routing and ECO
 # stages read it
-read_extracted_parasitics $out/flow.spef
+read_extracted_parasitics $out/flow.spef hold_correlation
 write_report $out/flow_ends.txt $ends_report
 
 # Sign-off's FF parasitics of the same layout, when given, at both corners
 if {[info exists ::env(HOLD_SIGNOFF_SPEF)]} {
-  foreach corner $corners {
-    read_spef -corner $corner $::env(HOLD_SIGNOFF_SPEF)
-  }
+  read_spef_all_corners $::env(HOLD_SIGNOFF_SPEF)
+  read_constraints hold_correlation_signoff
+  read_spef_all_corners $::env(HOLD_SIGNOFF_SPEF)
   write_report $out/signoff_spef_ends.txt $ends_report
 }

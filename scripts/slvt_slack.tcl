@@ -12,9 +12,9 @@ set checkpoint $::env(SLVT_SLACK_DB)
 set corners {slow typical}
 set ::clock_tree_built 1
 source flow/common.tcl
-foreach corner $corners {
-  read_spef -corner $corner $::env(SLVT_SLACK_SPEF)
-}
+read_spef_all_corners $::env(SLVT_SLACK_SPEF)
+read_constraints slvt_slack
+read_spef_all_corners $::env(SLVT_SLACK_SPEF)
 set slow [sta::find_corner slow]
 set typical [sta::find_corner typical]
 

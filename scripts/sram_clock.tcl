@@ -7,6 +7,8 @@ set checkpoint $::env(RESULTS)/5_eco.odb
 source flow/common.tcl
 source flow/clock_reports.tcl
 read_spef $::env(RESULTS)/5_eco.spef
+read_constraints sram_clock_$corner
+read_spef $::env(RESULTS)/5_eco.spef
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 
 proc net_driver {net} {
