@@ -7,10 +7,10 @@ SHELL := /bin/bash
 DESIGN  := scd_top
 THREADS := 8
 
-# Configuration: scd_top is the released block at the RTL's default size of
-# seven subcarriers, scd_top_sc8 the derivative at eight. Each has its own
-# design file, sign-off configuration and build folder.
-CONFIG := scd_top
+# Configuration: scd_top_sc8 is the released block at eight subcarriers,
+# scd_top the smaller one at the RTL's default size of seven. Each has its
+# own design file, sign-off configuration and build folder.
+CONFIG := scd_top_sc8
 DESIGN_FILE := $(if $(filter $(DESIGN),$(CONFIG)),design.json,designs/$(CONFIG).json)
 CONFIG_SUFFIX := $(patsubst $(DESIGN)%,%,$(CONFIG))
 ifeq ($(wildcard signoff/$(CONFIG).toml),)
@@ -134,12 +134,11 @@ picture: finish
 		-compose lighten -composite -resize 800x -colors 64 runs/layout$(CONFIG_SUFFIX).png
 
 # Checks
-# The released configuration gets coverage, mutants and the tests of the
-# project's checks as well. Both sizes share the RTL and the bench.
+# Both sizes get the bench, coverage and mutants. The tests of the
+# project's checks and the bench at other sizes run once, in the
+# configuration at 7. Both sizes share the RTL and the bench.
 CI_CONFIGS := scd_top scd_top_sc8
-CI_CHECKS_RELEASED := lock,design,bench,coverage,mutants
-CI_CHECKS_DERIVED := lock,design,bench
-CI_CHECKS := $(if $(CONFIG_SUFFIX),$(CI_CHECKS_DERIVED),$(CI_CHECKS_RELEASED))
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 # CI runs the flow through detailed routing and its ECO; the GDS is left to
 # make finish.
@@ -182,10 +181,10 @@ equiv: $(EQUIV_STAGE)
 	$(call run_equivalence,$(EQUIV_NETLIST),$(RESULTS)/equiv)
 
 # The whole sign-off: the project's own checks first, then the sign-off
-# command. The released configuration records its figures in
-# runs/signoff.csv.
+# command, which records the figures of each size in runs/signoff.csv.
+# RELEASE=1 applies the release bars in the same run.
 SIGNOFF_JOBS := 4
-SIGNOFF_RECORD := $(if $(CONFIG_SUFFIX),,--record)
+SIGNOFF_RECORD := --record $(if $(RELEASE),--release)
 
 # A failing project check does not stop the sign-off command, so that a
 # layout that is not yet closed still gets its whole run.
