@@ -273,6 +273,7 @@ package scd_model_pkg;
     int overflow_events [SUBCARRIERS];
     longint last_change [SUBCARRIERS];
     longint last_pop [SUBCARRIERS];
+    longint last_full_word [SUBCARRIERS];
 
     // Set by a run that maps a subcarrier above the mapping rule and requests it at the
     // same time. The ports do not show the cycle at which its queue is full, so the model
@@ -300,6 +301,10 @@ package scd_model_pkg;
     int fills_sent;
     int pads_sent;
     int overflow_ambiguous;
+
+    // Padded words by subcarrier, by tokens held and by whether a full word of the same
+    // subcarrier was written in the cycle before
+    int pads_held [MAX_SUBCARRIERS][8][2];
 
     string error;
 
@@ -351,6 +356,7 @@ package scd_model_pkg;
         overflow_slack[s] = 0;
         last_change[s] = 0;
         last_pop[s] = -1000;
+        last_full_word[s] = -1000;
       end
     endfunction
 
@@ -397,6 +403,7 @@ package scd_model_pkg;
       other.overflow_events = overflow_events;
       other.last_change = last_change;
       other.last_pop = last_pop;
+      other.last_full_word = last_full_word;
       other.drops_free = drops_free;
       other.outcomes = outcomes;
       other.access_taken = access_taken;
@@ -415,6 +422,7 @@ package scd_model_pkg;
       other.halves_sent = halves_sent;
       other.fills_sent = fills_sent;
       other.pads_sent = pads_sent;
+      other.pads_held = pads_held;
       other.overflow_ambiguous = overflow_ambiguous;
       return other;
     endfunction
@@ -557,6 +565,7 @@ package scd_model_pkg;
         for (int j = 0; j < 8; j++)
           word[j] = partial[s][j];
         partial[s].delete();
+        last_full_word[s] = cycle;
         queue_word(s, word, 8'h00, cycle);
       end
     endfunction
@@ -575,6 +584,7 @@ package scd_model_pkg;
       word[7].data = 32'(count);
       partial[s].delete();
       pads_sent++;
+      pads_held[s][count][last_full_word[s] == cycle - 1]++;
       queue_word(s, word, pad, cycle);
     endfunction
 

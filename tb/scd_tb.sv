@@ -117,6 +117,7 @@ module scd_tb;
 
   // Stimulus settings, read by the clk driver every cycle
   int valid_percent;
+  int rows_left;
   int stray_flag_percent;
   bit zero_tokens;
   bit flag_at_wrap;
@@ -461,6 +462,10 @@ module scd_tb;
           void'(boundaries.pop_front());
 
         in.fr_valid = stimulus.percent(valid_percent) || cycle == force_valid_cycle || cycle == early_valid_cycle;
+        if (rows_left > 0) begin
+          in.fr_valid = 1;
+          rows_left--;
+        end
         in.fr_cal_start = 0;
         if (in.fr_valid) begin
           if (misalign_next || cycle == force_valid_cycle || cycle == early_valid_cycle) begin
@@ -516,6 +521,14 @@ module scd_tb;
   // Waits
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
+  endtask
+
+  // Sends exactly this many rows in consecutive cycles, with valid_percent at 0, and
+  // returns once the last of them is driven
+  task automatic send_rows(int count);
+    rows_left = count;
+    while (rows_left > 0)
+      @(negedge clk);
   endtask
 
   task automatic wait_settled(int limit = 4000);
@@ -783,6 +796,7 @@ module scd_tb;
   task automatic start_run();
     logic [31:0] id;
     valid_percent = 0;
+    rows_left = 0;
     stray_flag_percent = 0;
     zero_tokens = 0;
     flag_at_wrap = 1;

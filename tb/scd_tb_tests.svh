@@ -265,6 +265,57 @@ task automatic test_frames();
   read_status_all();
 endtask
 
+// Rows 0 to 6 of the swap run's calendar map. Every subcarrier gets 13 or 15 slots there,
+// so with the 0 or 4 of row 7 it has an odd number a calendar, and eight calendars from an
+// empty packer leave it at each fill level once.
+function automatic void calendar_rows(ref int plan [SLOTS]);
+  for (int r = 0; r < ROWS; r++) begin
+    int counts [SUBCARRIERS];
+    for (int t = 0; t < TOKENS; t++)
+      plan[TOKENS * r + t] = -1;
+    if (r == ROWS - 1)
+      continue;
+    foreach (counts[s])
+      counts[s] = r < ROWS - 2 ? 1 + (r + s) % 3 : 1 + 2 * (s / 2 % 2);
+    foreach (counts[s]) begin
+      int placed = 0;
+      while (placed < counts[s]) begin
+        int t = stimulus.below(TOKENS);
+        if (plan[TOKENS * r + t] < 0) begin
+          plan[TOKENS * r + t] = s;
+          placed++;
+        end
+      end
+    end
+  end
+endfunction
+
+// Row 7 gets four slots of every subcarrier of one parity and none of the others
+function automatic void calendar_last_row(ref int plan [SLOTS], input int parity);
+  int slot = TOKENS * (ROWS - 1);
+  for (int t = 0; t < TOKENS; t++)
+    plan[slot + t] = -1;
+  for (int s = parity; s < SUBCARRIERS; s += 2)
+    repeat (4) begin
+      plan[slot] = s;
+      slot++;
+    end
+endfunction
+
+// Swap to the empty bank with the framer stopped, then send the rest of the calendar and
+// one empty calendar in consecutive cycles, so the swap lands right behind the last row.
+// Every queue must then drain.
+task automatic empty_all(int empty_bank);
+  cfg_write(ADDR_SWAP, 32'(empty_bank));
+  send_rows((ROWS - frame_position) % ROWS + ROWS);
+  wait_cycles(150);
+  cfg_read_expect(ADDR_SWAP, 32'(empty_bank));
+  for (int s = 0; s < SUBCARRIERS; s++) begin
+    cfg_read_expect(sc_status_addr(s), 32'h2, 32'h2);
+    cfg_read_expect(queue_level_addr(s), 0);
+  end
+endtask
+
 // Slot-map swaps in traffic, and a subcarrier removed mid-word and mapped again
 task automatic test_swap();
   int first [SLOTS];
@@ -272,10 +323,13 @@ task automatic test_swap();
   int odd_map [SLOTS];
   int even_map [SLOTS];
   int all [$];
+  int calendar_map [SLOTS];
+  int empty_map [SLOTS];
   int target = SUBCARRIERS - 2;
   settings_t settings = random_settings(9);
   int tries = 0;
   int bank;
+  int missing = 0;
   logic [31:0] rdata;
 
   subcarrier_list(all);
@@ -342,6 +396,44 @@ task automatic test_swap();
   // A swap naming the active bank changes nothing
   swap_to(bank);
   wait_cycles(200);
+
+  // Every subcarrier emptied after 0 to 7 calendars of the calendar map, with row 7 on
+  // each parity in turn. The framer stops before row 7 for each SWAP, so a subcarrier of
+  // the row's parity meets its swap right behind the full word that row 7 completes, or
+  // with 4 to 7 tokens held, and one of the other parity at any fill level.
+  valid_percent = 0;
+  for (int i = 0; i < SLOTS; i++)
+    empty_map[i] = -1;
+  load_map(1 - bank, empty_map);
+  empty_all(1 - bank);
+  calendar_rows(calendar_map);
+  for (int parity = 0; parity < 2; parity++) begin
+    calendar_last_row(calendar_map, parity);
+    load_map(bank, calendar_map);
+    for (int calendars = 0; calendars < ROWS; calendars++) begin
+      cfg_write(ADDR_SWAP, 32'(bank));
+      send_rows(ROWS * calendars + ROWS - 1);
+      empty_all(1 - bank);
+    end
+  end
+
+  // Padded words by tokens held, apart from a full word and right behind one
+  for (int s = 0; s < SUBCARRIERS; s++) begin
+    string apart = "";
+    string behind = "";
+    for (int held = 1; held < 8; held++) begin
+      apart = {apart, $sformatf(" %0d", model.main().pads_held[s][held][0])};
+      behind = {behind, $sformatf(" %0d", model.main().pads_held[s][held][1])};
+      if (model.main().pads_held[s][held][0] == 0)
+        missing++;
+      if (held <= 3 && model.main().pads_held[s][held][1] == 0)
+        missing++;
+    end
+    $display("subcarrier %0d padded words holding 1 to 7 tokens:%s apart from a full word,%s right behind one",
+             s, apart, behind);
+  end
+  if (missing > 0)
+    fail($sformatf("%0d fill levels of a padded word not reached", missing));
   drain();
   read_status_all();
 endtask
