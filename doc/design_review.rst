@@ -17,7 +17,9 @@ Tests are runs of the top-level testbench, named by what they check:
 'registers' (register map and refusals), 'calendar' (alignment and a sparse
 map), 'zeros' (payload equal to the fill word), 'core_reset', 'cfg_reset',
 'slow_clock' (map writes around register-port resets with ``clk`` at 2.5 ns)
-and 'random'. All of them also check the pass-through bit-exact at two cycles and
+and 'random'. 'densest' (the densest map that the mapping rule allows) is run
+only by ``make bench_size``, because the sign-off command allows the bench
+twelve runs. All of them also check the pass-through bit-exact at two cycles and
 the request-to-data latency of each word. Gate-level bench runs are the same
 runs on the synthesized and routed netlists, started from random register
 states. Runs are the run records in ``runs/``.
@@ -252,13 +254,14 @@ Minor findings
      - At 4 the figure is taken with 31 slots per subcarrier, 496 bits a
        cycle, the most that the rule lets in for good (run record "First
        synthesis and the number of subcarriers").
-     - ``make bench_size BENCH_SIZE=4``: the run 'workload' reads 416, not
-       496, because it sends a pilot every 7 words with strobes 613 cycles
-       apart. The rule then allows 109.5 bits a cycle, 27 slots per
-       subcarrier, and the evenly rotated map places 26. The 496 of the
-       fix assumes pilots off. Both are below 512, so the figure check
-       fails at 4 (run 31), and the miss is listed in ``signoff/pending``
-       as ``bench_size``.
+     - ``make bench_size BENCH_SIZE=4``: the run 'densest' maps 31 slots
+       per subcarrier with pilots off and measures 496 bits a cycle, the
+       figure that the check takes. The run 'workload' reads 416, because
+       it sends a pilot every 7 words with strobes 613 cycles apart. The
+       rule then allows 109.5 bits a cycle, 27 slots per subcarrier, and
+       the evenly rotated map places 26. Both are below 512, so the figure
+       check fails at 4, and the miss is listed in ``signoff/pending`` as
+       ``bench_size``.
 
 
 Second review

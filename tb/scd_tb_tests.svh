@@ -1,17 +1,14 @@
 // Runs of scd_tb, one task each
 
-// Full-rate workload
-task automatic test_workload();
-  int plan [SLOTS];
-  settings_t settings = random_settings(7);
+// Payload per cycle over a window of full-rate traffic through the given map
+task automatic measure_input(int plan [SLOTS], settings_t settings, int frame);
   longint start;
   longint length = 4000;
   real figure;
 
-  full_map(plan, 7, 613);
   load_map(1, plan);
   request_all(REQUEST_ALWAYS);
-  start_frames(613);
+  start_frames(frame);
   start_traffic(100);
   swap_to(1);
   commit_settings(settings);
@@ -22,9 +19,9 @@ task automatic test_workload();
   model.set_window(start, start + length);
   while (cycle < start)
     @(negedge clk);
-  $display("FIGURE workload_window_start_ns %0.1f", $realtime);
+  $display("FIGURE %s_window_start_ns %0.1f", test_name, $realtime);
   wait_cycles(int'(length));
-  $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+  $display("FIGURE %s_window_end_ns %0.1f", test_name, $realtime);
   wait_cycles(1500);
   drain();
   wait_cycles(100);
@@ -36,6 +33,58 @@ task automatic test_workload();
   figure = 32.0 * real'(model.main().tokens_out_window) / real'(length);
   $display("FIGURE in_bits_per_cycle %0.1f", figure);
   $display("longest wait of a ready word: %0d cycles", model.main().longest_wait);
+endtask
+
+// Full-rate workload
+task automatic test_workload();
+  int plan [SLOTS];
+  settings_t settings = random_settings(7);
+
+  full_map(plan, 7, 613);
+  measure_input(plan, settings, 613);
+endtask
+
+// Densest map that the mapping rule lets in for good with pilots off. Each row is filled
+// from the subcarriers with the fewest slots so far, at most four each, until every
+// subcarrier has the most slots a calendar that its modulator can take. At four
+// subcarriers that is 31 slots each, 496 bits a cycle (design review M12).
+task automatic test_densest();
+  int plan [SLOTS];
+  int slots [SUBCARRIERS];
+  int frame = 613;
+  int most = int'($floor(32.0 * (1.0 - 1.0 / real'(frame))));
+
+  foreach (slots[s])
+    slots[s] = 0;
+  for (int r = 0; r < ROWS; r++) begin
+    int codes [$];
+    int used [SUBCARRIERS];
+    foreach (used[s])
+      used[s] = 0;
+    for (int t = 0; t < TOKENS; t++) begin
+      int pick = -1;
+      for (int s = 0; s < SUBCARRIERS; s++)
+        if (used[s] < 4 && slots[s] < most && (pick < 0 || slots[s] < slots[pick]))
+          pick = s;
+      if (pick < 0)
+        break;
+      codes.push_back(pick);
+      used[pick]++;
+      slots[pick]++;
+    end
+    for (int t = 0; t < TOKENS; t++)
+      plan[TOKENS * r + t] = -1;
+    foreach (codes[k]) begin
+      int t;
+      do
+        t = stimulus.below(TOKENS);
+      while (plan[TOKENS * r + t] >= 0);
+      plan[TOKENS * r + t] = codes[k];
+    end
+  end
+  foreach (slots[s])
+    $display("subcarrier %0d: %0d slots a calendar", s, slots[s]);
+  measure_input(plan, random_settings(0), frame);
 endtask
 
 // Peak output of one subcarrier, then its overflow and fill counters
@@ -1092,6 +1141,7 @@ endtask
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
+    "densest": test_densest();
     "peak": test_peak();
     "frames": test_frames();
     "swap": test_swap();
