@@ -42,13 +42,10 @@ clock ratio, so it stays listed here instead of getting a test.
      - A second MAP write that starts within 16 ``clk`` cycles of the
        refused one
 
-At 8 subcarriers the draw is a different one, and its mutant 91 survives
-too (whole sign-off runs 30 and 32 of ``scd_top_sc8``, 29 of 30 and 19 of 20
-caught). It inverts ``wr_valid`` in the line of ``g_sc[3].u_pack`` that sets
-``pad_waiting``, so a padded word that must wait behind a full word is
-dropped. It changes what the subcarrier port shows, so it needs a better test,
-a swap that empties each subcarrier in turn right behind a full word. That
-test is not written yet, and the mutant stays listed here until it is.
+At 8 subcarriers the draw is a different one, and it holds the same clock
+gate mutant as its number 4. Its mutant 91, the pending-pad flag of
+``g_sc[3].u_pack``, survived the bench until the swap run was rebuilt, and
+it is now caught (Padded words at every fill level, below).
 
 In mutant 5 the entry's flops load at the falling edge of ``clk`` instead of
 the next rising edge. The gate's latch is open while ``clk`` is high, so it
@@ -162,6 +159,109 @@ The mutants check now reports one survivor::
 
   PASS  mutants      2 of 2 items passed, 418 s
           note: survivor 5 (all): rtl/scd_clock_gate.sv:10: g_sc[0].u_queue.g_bank[0].u_sram.clk inverted at pin CLK of u_input.g_bank[0].g_slot[109].u_slot_gate.u_icg
+
+Padded words at every fill level
+--------------------------------
+
+Mutant 91 of the draw at 8 inverts ``wr_valid`` in the line of
+``g_sc[3].u_pack`` that sets ``pad_waiting``. A padded word that must wait one
+cycle behind a full word is then dropped and its tokens stay in the packer,
+and a pad request that finds the packer empty flushes the first tokens that
+arrive after it. The old swap run emptied one subcarrier and then swapped
+between odd and even subcarriers at random times, and at 8 the whole bench
+passed with this fault in subcarrier 1, 2 or 3 (table below).
+
+The swap run now ends with a calendar map that gives every subcarrier 13 or
+15 slots in rows 0 to 6, and row 7 gets four slots of each subcarrier of one
+parity and none of the others. Every subcarrier thus has an odd number of
+slots a calendar, and eight calendars from an empty packer leave it at each
+fill level once. The bench sends the framer's rows itself. It stops the
+framer before row 7, writes SWAP to an empty bank while the framer stands,
+and then sends row 7 and one more calendar in consecutive cycles, so the swap
+lands right behind row 7. A subcarrier of row 7's parity then holds 1 to 3
+tokens right behind the full word that row 7 completed, or 4 to 7 apart from
+one, and a subcarrier of the other parity holds any count apart from a full
+word. With row 7 on each parity in turn, every subcarrier is emptied after 0
+to 7 calendars, 16 swaps in all. After each swap the run reads the drained
+bit (set) and QUEUE_LEVEL (0) of every subcarrier, and it fails unless every
+subcarrier saw padded words of 1 to 7 tokens apart from a full word and of 1
+to 3 right behind one.
+
+The model counts these cases. For each subcarrier it counts the padded words
+by the number of tokens held and by whether a full word of that subcarrier
+was written in the cycle before the swap. Only words that a swap pads are
+counted, not swaps that find the packer empty.
+
+The run at 8 reports (counts for 1 to 7 tokens held)::
+
+  subcarrier 3 padded words holding 1 to 7 tokens: 1 2 2 2 4 2 2 apart from a full word, 1 1 1 0 0 0 0 right behind one
+
+We applied two faults to the packer of one subcarrier at a time in a local
+copy of ``rtl/scd_pack.sv`` and ``rtl/scd_top.sv``, which was not committed:
+the inverted ``wr_valid`` of mutant 91, and ``pad_waiting`` stuck at 0, which
+loses only the padded word behind a full word. Each was run through all
+twelve bench runs in the simulator that sign-off uses.
+
+==========================  ==========  ====================  ====================
+Fault, subcarrier 1, 2, 3   Size        Bench before          Bench now
+==========================  ==========  ====================  ====================
+``wr_valid`` inverted       8           12 of 12 pass         swap fails
+``wr_valid`` inverted       7           not run               swap fails
+``wr_valid`` inverted       4           not run               swap fails
+``pad_waiting`` at 0        8           12 of 12 pass         swap fails
+``pad_waiting`` at 0        7           not run               swap fails
+``pad_waiting`` at 0        4           not run               swap fails
+==========================  ==========  ====================  ====================
+
+At 7 the zeros run also fails with either fault in subcarrier 1. With the
+stuck flag the drained check fails first (``read 0130: 00000004, expected
+00000002 under mask 00000002`` at 8, subcarrier 3), and the model then finds
+the lost tokens in the next word.
+
+The mutants check on 22 December 2026 (``signoff run ... --only mutants``,
+folders ``build/signoff/m7`` and ``build/signoff/m8``) catches 29 of 30
+mutants and 20 of 20 in control logic at both sizes. The pad-flag mutant is
+number 92 of the draw at 7 and 91 at 8, and the swap run catches it at both.
+The only survivor is the clock gate mutant (5 at 7, 4 at 8). The run that
+the check names for each caught mutant:
+
+===========  ==============================================  ======================================
+Run          Mutants at 7                                    Mutants at 8
+===========  ==============================================  ======================================
+swap         92                                              91
+zeros        none                                            2, 3, 5 to 8, 10, 11, 13, 14, 17, 18,
+                                                             23 to 26, 92 to 95, 97, 99, 101, 102,
+                                                             104 to 106, 108, 109
+slow_clock   2 to 4, 6 to 10, 12 to 15, 17 to 20, 23, 24,    15, 19, 27, 28, 90, 103
+             27 to 29, 90, 91, 93 to 96, 98 to 101, 103 to
+             106, 109
+calendar     16                                              12, 16, 20, 29
+core_reset   0, 11, 107, 108                                 0, 9, 107
+frames       25, 26                                          22, 98
+registers    22, 97                                          21, 96
+cfg_reset    102                                             100
+random 2     1, 21                                           1
+===========  ==============================================  ======================================
+
+All twelve bench runs pass at 7 and at 8 (``signoff run ... --only bench``,
+folders ``build/signoff/bench7`` and ``build/signoff/bench8``). ``make
+bench_size`` passes at 7 and 8 with its 13 runs, and at 4 all 13 runs pass
+and only the listed input figure fails. The thirteenth run is 'densest',
+which ``make bench_size`` adds to the design file's twelve. It maps 31 slots
+per subcarrier at 4 with pilots off and measures 496 bits a cycle there, and
+640 at 7 and 8.
+
+================================  ==================  ==================
+Figure                            Before              After
+================================  ==================  ==================
+Swap run, simulated at 7 / 8      28 / 30 us          65 / 70 us
+All runs, simulation at 7 / 8     13.9 / 13.8 s       16.7 / 19.9 s
+Mutants caught at 7, all          29 of 30            29 of 30
+Mutants caught at 7, control      20 of 20            20 of 20
+Mutants caught at 8, all          29 of 30            29 of 30
+Mutants caught at 8, control      19 of 20            20 of 20
+Input figure at 4                 416 (workload)      496 (densest)
+================================  ==================  ==================
 
 Outline from the frozen netlist
 -------------------------------
