@@ -1,17 +1,14 @@
 // Runs of scd_tb, one task each
 
-// Full-rate workload
-task automatic test_workload();
-  int plan [SLOTS];
-  settings_t settings = random_settings(7);
+// Payload per cycle over a window of full-rate traffic through the given map
+task automatic measure_input(int plan [SLOTS], settings_t settings, int frame);
   longint start;
   longint length = 4000;
   real figure;
 
-  full_map(plan, 7, 613);
   load_map(1, plan);
   request_all(REQUEST_ALWAYS);
-  start_frames(613);
+  start_frames(frame);
   start_traffic(100);
   swap_to(1);
   commit_settings(settings);
@@ -22,9 +19,9 @@ task automatic test_workload();
   model.set_window(start, start + length);
   while (cycle < start)
     @(negedge clk);
-  $display("FIGURE workload_window_start_ns %0.1f", $realtime);
+  $display("FIGURE %s_window_start_ns %0.1f", test_name, $realtime);
   wait_cycles(int'(length));
-  $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+  $display("FIGURE %s_window_end_ns %0.1f", test_name, $realtime);
   wait_cycles(1500);
   drain();
   wait_cycles(100);
@@ -36,6 +33,58 @@ task automatic test_workload();
   figure = 32.0 * real'(model.main().tokens_out_window) / real'(length);
   $display("FIGURE in_bits_per_cycle %0.1f", figure);
   $display("longest wait of a ready word: %0d cycles", model.main().longest_wait);
+endtask
+
+// Full-rate workload
+task automatic test_workload();
+  int plan [SLOTS];
+  settings_t settings = random_settings(7);
+
+  full_map(plan, 7, 613);
+  measure_input(plan, settings, 613);
+endtask
+
+// Densest map that the mapping rule lets in for good with pilots off. Each row is filled
+// from the subcarriers with the fewest slots so far, at most four each, until every
+// subcarrier has the most slots a calendar that its modulator can take. At four
+// subcarriers that is 31 slots each, 496 bits a cycle (design review M12).
+task automatic test_densest();
+  int plan [SLOTS];
+  int slots [SUBCARRIERS];
+  int frame = 613;
+  int most = int'($floor(32.0 * (1.0 - 1.0 / real'(frame))));
+
+  foreach (slots[s])
+    slots[s] = 0;
+  for (int r = 0; r < ROWS; r++) begin
+    int codes [$];
+    int used [SUBCARRIERS];
+    foreach (used[s])
+      used[s] = 0;
+    for (int t = 0; t < TOKENS; t++) begin
+      int pick = -1;
+      for (int s = 0; s < SUBCARRIERS; s++)
+        if (used[s] < 4 && slots[s] < most && (pick < 0 || slots[s] < slots[pick]))
+          pick = s;
+      if (pick < 0)
+        break;
+      codes.push_back(pick);
+      used[pick]++;
+      slots[pick]++;
+    end
+    for (int t = 0; t < TOKENS; t++)
+      plan[TOKENS * r + t] = -1;
+    foreach (codes[k]) begin
+      int t;
+      do
+        t = stimulus.below(TOKENS);
+      while (plan[TOKENS * r + t] >= 0);
+      plan[TOKENS * r + t] = codes[k];
+    end
+  end
+  foreach (slots[s])
+    $display("subcarrier %0d: %0d slots a calendar", s, slots[s]);
+  measure_input(plan, random_settings(0), frame);
 endtask
 
 // Peak output of one subcarrier, then its overflow and fill counters
@@ -265,6 +314,57 @@ task automatic test_frames();
   read_status_all();
 endtask
 
+// Rows 0 to 6 of the swap run's calendar map. Every subcarrier gets 13 or 15 slots there,
+// so with the 0 or 4 of row 7 it has an odd number a calendar, and eight calendars from an
+// empty packer leave it at each fill level once.
+function automatic void calendar_rows(ref int plan [SLOTS]);
+  for (int r = 0; r < ROWS; r++) begin
+    int counts [SUBCARRIERS];
+    for (int t = 0; t < TOKENS; t++)
+      plan[TOKENS * r + t] = -1;
+    if (r == ROWS - 1)
+      continue;
+    foreach (counts[s])
+      counts[s] = r < ROWS - 2 ? 1 + (r + s) % 3 : 1 + 2 * (s / 2 % 2);
+    foreach (counts[s]) begin
+      int placed = 0;
+      while (placed < counts[s]) begin
+        int t = stimulus.below(TOKENS);
+        if (plan[TOKENS * r + t] < 0) begin
+          plan[TOKENS * r + t] = s;
+          placed++;
+        end
+      end
+    end
+  end
+endfunction
+
+// Row 7 gets four slots of every subcarrier of one parity and none of the others
+function automatic void calendar_last_row(ref int plan [SLOTS], input int parity);
+  int slot = TOKENS * (ROWS - 1);
+  for (int t = 0; t < TOKENS; t++)
+    plan[slot + t] = -1;
+  for (int s = parity; s < SUBCARRIERS; s += 2)
+    repeat (4) begin
+      plan[slot] = s;
+      slot++;
+    end
+endfunction
+
+// Swap to the empty bank with the framer stopped, then send the rest of the calendar and
+// one empty calendar in consecutive cycles, so the swap lands right behind the last row.
+// Every queue must then drain.
+task automatic empty_all(int empty_bank);
+  cfg_write(ADDR_SWAP, 32'(empty_bank));
+  send_rows((ROWS - frame_position) % ROWS + ROWS);
+  wait_cycles(150);
+  cfg_read_expect(ADDR_SWAP, 32'(empty_bank));
+  for (int s = 0; s < SUBCARRIERS; s++) begin
+    cfg_read_expect(sc_status_addr(s), 32'h2, 32'h2);
+    cfg_read_expect(queue_level_addr(s), 0);
+  end
+endtask
+
 // Slot-map swaps in traffic, and a subcarrier removed mid-word and mapped again
 task automatic test_swap();
   int first [SLOTS];
@@ -272,10 +372,13 @@ task automatic test_swap();
   int odd_map [SLOTS];
   int even_map [SLOTS];
   int all [$];
+  int calendar_map [SLOTS];
+  int empty_map [SLOTS];
   int target = SUBCARRIERS - 2;
   settings_t settings = random_settings(9);
   int tries = 0;
   int bank;
+  int missing = 0;
   logic [31:0] rdata;
 
   subcarrier_list(all);
@@ -342,6 +445,44 @@ task automatic test_swap();
   // A swap naming the active bank changes nothing
   swap_to(bank);
   wait_cycles(200);
+
+  // Every subcarrier emptied after 0 to 7 calendars of the calendar map, with row 7 on
+  // each parity in turn. The framer stops before row 7 for each SWAP, so a subcarrier of
+  // the row's parity meets its swap right behind the full word that row 7 completes, or
+  // with 4 to 7 tokens held, and one of the other parity at any fill level.
+  valid_percent = 0;
+  for (int i = 0; i < SLOTS; i++)
+    empty_map[i] = -1;
+  load_map(1 - bank, empty_map);
+  empty_all(1 - bank);
+  calendar_rows(calendar_map);
+  for (int parity = 0; parity < 2; parity++) begin
+    calendar_last_row(calendar_map, parity);
+    load_map(bank, calendar_map);
+    for (int calendars = 0; calendars < ROWS; calendars++) begin
+      cfg_write(ADDR_SWAP, 32'(bank));
+      send_rows(ROWS * calendars + ROWS - 1);
+      empty_all(1 - bank);
+    end
+  end
+
+  // Padded words by tokens held, apart from a full word and right behind one
+  for (int s = 0; s < SUBCARRIERS; s++) begin
+    string apart = "";
+    string behind = "";
+    for (int held = 1; held < 8; held++) begin
+      apart = {apart, $sformatf(" %0d", model.main().pads_held[s][held][0])};
+      behind = {behind, $sformatf(" %0d", model.main().pads_held[s][held][1])};
+      if (model.main().pads_held[s][held][0] == 0)
+        missing++;
+      if (held <= 3 && model.main().pads_held[s][held][1] == 0)
+        missing++;
+    end
+    $display("subcarrier %0d padded words holding 1 to 7 tokens:%s apart from a full word,%s right behind one",
+             s, apart, behind);
+  end
+  if (missing > 0)
+    fail($sformatf("%0d fill levels of a padded word not reached", missing));
   drain();
   read_status_all();
 endtask
@@ -1000,6 +1141,7 @@ endtask
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
+    "densest": test_densest();
     "peak": test_peak();
     "frames": test_frames();
     "swap": test_swap();
