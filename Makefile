@@ -71,9 +71,10 @@ $(NETLIST): $(HASHES)/synth
 
 # Layout stages
 # Every script under flow/ counts as an input of every stage, as do the
-# constraints and the hooks. Each stage reads the previous checkpoint and
-# writes its own .odb, .def and .v.
-LAYOUT_INPUTS = $(wildcard flow/*.tcl) $(wildcard flow/*.py) $(wildcard $(HOOKS)/*) $(SDC_FUNC) $(SDC_SHIFT)
+# constraints and the hooks. The views script is read by make views alone,
+# so a change to it leaves the layout as it is. Each stage reads the
+# previous checkpoint and writes its own .odb, .def and .v.
+LAYOUT_INPUTS = $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) $(wildcard flow/*.py) $(wildcard $(HOOKS)/*) $(SDC_FUNC) $(SDC_SHIFT)
 
 define layout_stage
 $(1): $(RESULTS)/$(2).odb
