@@ -106,11 +106,13 @@ EQUIV_NETLIST := $(or $(addprefix $(RESULTS)/,$(addsuffix .v,$(word 2,$(subst :,
 EARLY_STAGE := $(if $(filter place:%,$(REACHED)),place,$(if $(REACHED),floorplan,synth))
 EARLY_INPUT := $(if $(filter place:%,$(REACHED)),$(RESULTS)/3_place.def,$(if $(REACHED),$(RESULTS)/2_floorplan.def,$(NETLIST)))
 
-# Hand-off views of the finished block. Each corner's timing model is written
-# in a session of its own, and the slow session also writes the LEF abstract,
-# SPEF, each mode's SDC, the pin order and copies of the GDS and netlist.
+# Hand-off views of the finished block. Each corner's session writes its
+# timing model and each mode's SDC, and the slow session also writes the LEF
+# abstract, SPEF, the pin order and copies of the GDS and netlist. The
+# committed views of each configuration are kept in a folder of its own.
 VIEW_CORNERS := slow typical fast
 VIEWS := $(RESULTS)/views
+COMMITTED_VIEWS := views/$(CONFIG)
 
 views: $(VIEWS)/scd_top.lef
 
@@ -120,7 +122,8 @@ $(VIEWS)/scd_top.lef: $(RESULTS)/6_final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SH
 
 # Read-back of the views in a top of one instance: pins against the pin plan,
 # the SS model against the port budgets of the functional constraints, the
-# FF model against hold at the ports, and each mode's SDC against its source
+# TT and FF models against the SS model and the budgets at their corners, and
+# each mode's SDC at each corner against its source
 .PHONY: check_views test_views
 check_views: views
 	$(call run_layout,scripts/check_views.tcl,check_views)
@@ -263,9 +266,10 @@ check_bus_plan: $(BUS_PLAN)
 
 # A damaged copy of a view must fail the timing read-back with the given
 # message. Arguments: case, view, variable that names the copy, modes whose
-# SDC is read, SS model, message.
+# SDC is read, folder of the other views, message. The SDCs are read at SS.
 view_timing_case = sed -f tests/cases/$(1).sed $(2) > $(RESULTS)/checks/$(1)$(suffix $(2)) \
-	&& ! $(3)=$(RESULTS)/checks/$(1)$(suffix $(2)) VIEW_MODES='$(4)' VIEW_LIBERTY=$(5) VIEW_CLOCKS_DIR=$(dir $(5)) \
+	&& ! VIEW_LIBERTY=$(5)/scd_top_SS.lib VIEW_LIBERTY_TT=$(5)/scd_top_TT.lib VIEW_LIBERTY_FF=$(5)/scd_top_FF.lib \
+	VIEW_CLOCKS_DIR=$(5) VIEW_MODES='$(4)' VIEW_SDC_CORNERS=SS $(3)=$(RESULTS)/checks/$(1)$(suffix $(2)) \
 	$(call run_layout,scripts/check_view_timing.tcl,$(1)) \
 	&& grep -qF '$(6)' $(LOGS)/$(1).log
 
@@ -281,22 +285,25 @@ test_checks: place
 	$(if $(filter route:%,$(REACHED)),$(MAKE) $(BUS_PLAN) && python3 scripts/test_check_bus_plan.py $(BUS_PLAN_RECORD) $(BUS_PLAN) doc/plan.rst)
 	python3 scripts/test_check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
 	python3 scripts/test_simulations.py $(RESULTS)/3_place.v $(RESULTS)/3_place.def $(CHAIN_REPORT)
-	mkdir -p $(RESULTS)/checks && sed -f tests/cases/views_pin_swapped.sed views/scd_top.lef > $(RESULTS)/checks/views_pin_swapped.lef \
-		&& ! VIEW_LEF=$(RESULTS)/checks/views_pin_swapped.lef VIEW_LIBERTY=views/scd_top_SS.lib VIEW_PINS=views/scd_top_pins.txt VIEW_CLOCKS_DIR=views \
+	mkdir -p $(RESULTS)/checks && sed -f tests/cases/views_pin_swapped.sed $(COMMITTED_VIEWS)/scd_top.lef > $(RESULTS)/checks/views_pin_swapped.lef \
+		&& ! VIEW_LEF=$(RESULTS)/checks/views_pin_swapped.lef VIEW_LIBERTY=$(COMMITTED_VIEWS)/scd_top_SS.lib \
+		VIEW_PINS=$(COMMITTED_VIEWS)/scd_top_pins.txt VIEW_CLOCKS_DIR=$(COMMITTED_VIEWS) \
 		$(call run_layout,scripts/check_views.tcl,check_views_damaged) \
 		&& grep -q 'fr_data\[0\]: on the east edge' $(LOGS)/check_views_damaged.log
-	$(call view_timing_case,views_ff_hold_failing,views/scd_top_FF.lib,VIEW_LIBERTY_FF,,views/scd_top_SS.lib,FAIL fr_valid: hold slack)
-	$(call view_timing_case,views_ff_min_arc_missing,views/scd_top_FF.lib,VIEW_LIBERTY_FF,,views/scd_top_SS.lib,FAIL sc_data[5]: arcs from clk)
-	$(call view_timing_case,views_ff_from_ss,views/scd_top_SS.lib,VIEW_LIBERTY_FF,,views/scd_top_SS.lib,arcs equal at FF and SS)
+	$(call view_timing_case,views_ff_hold_failing,$(COMMITTED_VIEWS)/scd_top_FF.lib,VIEW_LIBERTY_FF,,$(COMMITTED_VIEWS),FAIL fr_valid: hold slack)
+	$(call view_timing_case,views_ff_min_arc_missing,$(COMMITTED_VIEWS)/scd_top_FF.lib,VIEW_LIBERTY_FF,,$(COMMITTED_VIEWS),FAIL sc_data[5]: arcs from clk)
+	$(call view_timing_case,views_ff_from_ss,$(COMMITTED_VIEWS)/scd_top_SS.lib,VIEW_LIBERTY_FF,,$(COMMITTED_VIEWS),FAIL FF and SS models alike)
+	$(call view_timing_case,views_tt_from_ss,$(COMMITTED_VIEWS)/scd_top_SS.lib,VIEW_LIBERTY_TT,,$(COMMITTED_VIEWS),FAIL TT and SS models alike)
 
 # The mode SDCs are built, not committed, so their damaged copies are read
 # where the views are built
 test_views: views
 	mkdir -p $(RESULTS)/checks
-	$(call view_timing_case,views_func_min_dropped,$(VIEWS)/scd_top_func.sdc,VIEW_SDC_FUNC,func,$(VIEWS)/scd_top_SS.lib,FAIL func: fr_valid: min delay is none)
-	$(call view_timing_case,views_func_reference_unknown,$(VIEWS)/scd_top_func.sdc,VIEW_SDC_FUNC,func,$(VIEWS)/scd_top_SS.lib,names pin u_missing.flop)
-	$(call view_timing_case,views_shift_port_renamed,$(VIEWS)/scd_top_shift.sdc,VIEW_SDC_SHIFT,shift,$(VIEWS)/scd_top_SS.lib,sc_request[0])
-	$(call view_timing_case,views_shift_case_flipped,$(VIEWS)/scd_top_shift.sdc,VIEW_SDC_SHIFT,shift,$(VIEWS)/scd_top_SS.lib,FAIL shift: case scan_en is 0)
+	$(call view_timing_case,views_func_min_dropped,$(VIEWS)/scd_top_func_SS.sdc,VIEW_SDC_FUNC_SS,func,$(VIEWS),FAIL func SS: fr_valid: min delay is none)
+	$(call view_timing_case,views_func_reference_unknown,$(VIEWS)/scd_top_func_SS.sdc,VIEW_SDC_FUNC_SS,func,$(VIEWS),FAIL func SS: frame_strobe: port delay counts from pin u_missing.flop)
+	$(call view_timing_case,views_func_mean_left_out,$(VIEWS)/scd_top_func_SS.sdc,VIEW_SDC_FUNC_SS,func,$(VIEWS),FAIL func SS: rx_in_data[7]: max delay 407.000)
+	$(call view_timing_case,views_shift_port_renamed,$(VIEWS)/scd_top_shift_SS.sdc,VIEW_SDC_SHIFT_SS,shift,$(VIEWS),sc_request[0])
+	$(call view_timing_case,views_shift_case_flipped,$(VIEWS)/scd_top_shift_SS.sdc,VIEW_SDC_SHIFT_SS,shift,$(VIEWS),FAIL shift SS: case scan_en is 0)
 
 clean:
 	rm -rf $(RESULTS) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early

@@ -1,12 +1,15 @@
-# Read-back of the FF timing model and the mode SDCs in a top of one scd_top instance
+# Read-back of the TT and FF timing models and the mode SDCs in a top of one scd_top instance
 
 set platform $::env(PLATFORM_DIR)
 set views $::env(RESULTS)/views
-set slow_model [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : "$views/scd_top_SS.lib"}]
-set fast_model [expr {[info exists ::env(VIEW_LIBERTY_FF)] ? $::env(VIEW_LIBERTY_FF) : "$views/scd_top_FF.lib"}]
+set models [dict create]
+foreach {corner variable} {FF VIEW_LIBERTY_FF TT VIEW_LIBERTY_TT SS VIEW_LIBERTY} {
+  dict set models $corner [expr {[info exists ::env($variable)] ? $::env($variable) : "$views/scd_top_$corner.lib"}]
+}
 set netlist_file [expr {[info exists ::env(VIEW_NETLIST)] ? $::env(VIEW_NETLIST) : "$views/scd_top.v"}]
 set modes [expr {[info exists ::env(VIEW_MODES)] ? $::env(VIEW_MODES) : "func shift"}]
-set clocks_file [expr {[info exists ::env(VIEW_CLOCKS_DIR)] ? $::env(VIEW_CLOCKS_DIR) : $views}]/scd_top_FF_clocks.txt
+set sdc_corners [expr {[info exists ::env(VIEW_SDC_CORNERS)] ? $::env(VIEW_SDC_CORNERS) : "SS TT FF"}]
+set clocks_dir [expr {[info exists ::env(VIEW_CLOCKS_DIR)] ? $::env(VIEW_CLOCKS_DIR) : $views}]
 set work $::env(RESULTS)/checks/view_timing
 file mkdir $work
 
@@ -278,45 +281,51 @@ proc digest {records} {
 # Models and the port driver's cells
 # The FF model is read first, so the block instance takes its pins and arcs,
 # and each scene below takes the delays of its own corner.
-read_liberty $fast_model
-read_liberty $slow_model
-set fast_libraries [list $fast_model]
-set slow_libraries [list $slow_model]
+set libraries [dict create]
+dict for {corner model} $models {
+  read_liberty $model
+  dict set libraries $corner [list $model]
+}
 foreach vt {LVT RVT SLVT} {
-  foreach {corner libraries} {FF fast_libraries SS slow_libraries} {
+  foreach corner [dict keys $models] {
     set path $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     read_liberty $path
-    lappend $libraries $path
+    dict lappend libraries $corner $path
   }
 }
-set fast_cell [get_lib_cells -quiet scd_top_FF/scd_top]
-set slow_cell [get_lib_cells -quiet scd_top_SS/scd_top]
-if {$fast_cell eq "" || $slow_cell eq ""} {
-  error "views: $fast_model must hold scd_top in library scd_top_FF, and $slow_model in scd_top_SS"
+set cells [dict create]
+dict for {corner model} $models {
+  set cell [get_lib_cells -quiet scd_top_$corner/scd_top]
+  if {$cell eq ""} {
+    error "views: $model must hold scd_top in library scd_top_$corner"
+  }
+  dict set cells $corner $cell
 }
 
-# Both models list the same pins, in the same directions
+# Every model lists the same pins, in the same directions
 set top_ports [dict create]
-foreach pin [get_lib_pins -of_objects $slow_cell] {
+foreach pin [get_lib_pins -of_objects [dict get $cells SS]] {
   dict set top_ports [get_name $pin] [get_property $pin direction]
 }
-set fast_ports [dict create]
-foreach pin [get_lib_pins -of_objects $fast_cell] {
-  dict set fast_ports [get_name $pin] [get_property $pin direction]
-}
-dict for {name direction} $top_ports {
-  if {![dict exists $fast_ports $name]} {
-    fail "$name: in the SS model but not in the FF model"
-  } elseif {[dict get $fast_ports $name] ne $direction} {
-    fail "$name: $direction in the SS model, [dict get $fast_ports $name] in the FF model"
+foreach corner {TT FF} {
+  set corner_ports [dict create]
+  foreach pin [get_lib_pins -of_objects [dict get $cells $corner]] {
+    dict set corner_ports [get_name $pin] [get_property $pin direction]
   }
-}
-dict for {name direction} $fast_ports {
-  if {![dict exists $top_ports $name]} {
-    fail "$name: in the FF model but not in the SS model"
+  dict for {name direction} $top_ports {
+    if {![dict exists $corner_ports $name]} {
+      fail "$name: in the SS model but not in the $corner model"
+    } elseif {[dict get $corner_ports $name] ne $direction} {
+      fail "$name: $direction in the SS model, [dict get $corner_ports $name] in the $corner model"
+    }
   }
+  dict for {name direction} $corner_ports {
+    if {![dict exists $top_ports $name]} {
+      fail "$name: in the $corner model but not in the SS model"
+    }
+  }
+  puts "views: [dict size $corner_ports] pins in the $corner model, [dict size $top_ports] in the SS model"
 }
-puts "views: [dict size $fast_ports] pins in the FF model, [dict size $top_ports] in the SS model"
 
 # Top with one instance of the block, every port brought out
 set buses [dict create]
@@ -362,41 +371,54 @@ dict for {options value} [dict get $budgets derates] {
   }
 }
 
-# Arcs of the FF model against the SS model
-# Both corners are timed in one mode with ideal slews at the inputs and the
-# budgets' load at the outputs. A port driver is left out on purpose: its own
-# cell is faster at FF, and the sharper slew alone would make a copy of the
-# SS model look faster.
+# Arcs of the models against each other
+# All three corners are timed in one mode with ideal slews at the inputs and
+# the budgets' load at the outputs. A port driver is left out on purpose: its
+# own cell is faster at FF, and the sharper slew alone would make a copy of
+# the SS model look faster.
 set_mode compare
-define_scene ff_compare -mode compare -liberty $fast_libraries
-define_scene ss_compare -mode compare -liberty $slow_libraries
+foreach corner {FF TT SS} {
+  define_scene [string tolower $corner]_compare -mode compare -liberty [dict get $libraries $corner]
+}
 set_load $load_value [get_ports [ports_of $load_ports]]
+set pairs {{FF SS} {TT SS} {FF TT}}
 
-# Every pair of pins keeps as many arc sets at FF as at SS
+# Every pair of pins keeps as many arc sets at the faster corner as at the
+# slower one
 set arc_counts [dict create]
-foreach {corner cell} [list FF $fast_cell SS $slow_cell] {
+dict for {corner cell} $cells {
   foreach arc [get_timing_edges -of_objects $cell] {
     dict incr arc_counts "[lrange [get_property $arc name] 1 end] $corner"
   }
 }
 set arc_pairs [lsort -unique [lmap {key count} $arc_counts {lrange $key 0 2}]]
 foreach pair $arc_pairs {
-  set fast_count [expr {[dict exists $arc_counts "$pair FF"] ? [dict get $arc_counts "$pair FF"] : 0}]
-  set slow_count [expr {[dict exists $arc_counts "$pair SS"] ? [dict get $arc_counts "$pair SS"] : 0}]
-  if {$fast_count < $slow_count} {
-    lassign $pair from -> to
-    fail "$to: arcs from $from, $fast_count in the FF model and $slow_count in the SS model"
+  foreach corners $pairs {
+    lassign $corners fast slow
+    set fast_count [expr {[dict exists $arc_counts "$pair $fast"] ? [dict get $arc_counts "$pair $fast"] : 0}]
+    set slow_count [expr {[dict exists $arc_counts "$pair $slow"] ? [dict get $arc_counts "$pair $slow"] : 0}]
+    if {$fast_count < $slow_count} {
+      lassign $pair from -> to
+      fail "$to: arcs from $from, $fast_count in the $fast model and $slow_count in the $slow model"
+    }
   }
 }
 puts "views: [llength $arc_pairs] pin pairs with arc sets in the models"
 
 # report_edges gives each arc's early and late delay per scene, in the order
-# in which the scenes were defined: FF first, then SS. Delay arcs and the
-# clock's pulse width and period must be faster at FF. Setup and hold
-# values move either way between corners, so those only must differ.
-set slower 0
-set equal 0
+# in which the scenes were defined: FF, TT, then SS. Delay arcs and the
+# clock's pulse width and period must be faster at the faster corner of each
+# pair. Setup and hold values move either way between corners and, given to
+# 0.01 ps, can meet by chance between two near corners (TT and FF), so only
+# a share of equal checks above 1% fails. A model written with another
+# corner's delays has them all equal.
+set position {FF 0 TT 2 SS 4}
+foreach corners $pairs {
+  dict set slower $corners 0
+  dict set equal $corners 0
+}
 set compared 0
+set checks 0
 foreach pin [get_pins u_block/*] {
   with_output_to_variable report {report_edges -to $pin}
   set role ""
@@ -407,7 +429,7 @@ foreach pin [get_pins u_block/*] {
     if {[regexp {^(\S+) -> (\S+) (.+)$} $line -> from to role]} {
       continue
     }
-    if {![regexp {^\s+[\^v] -> [\^v] ([-0-9.]+):([-0-9.]+):([-0-9.]+):([-0-9.]+)$} $line -> fast_early fast_late slow_early slow_late]} {
+    if {![regexp {^\s+[\^v] -> [\^v] ([-0-9.:]+)$} $line -> values] || [llength [set delays [split $values :]]] != 6} {
       fail "while the arcs were compared: '$line'"
       continue
     }
@@ -415,92 +437,46 @@ foreach pin [get_pins u_block/*] {
       continue
     }
     incr compared
-    if {$fast_early == $slow_early && $fast_late == $slow_late} {
-      incr equal
-      if {$equal <= 5} {
-        fail "$to: $role arc from $from has the same delays in the FF and the SS model ($fast_early:$fast_late)"
-      }
-    } elseif {$role ni {setup hold recovery removal} && ($fast_early >= $slow_early || $fast_late >= $slow_late)} {
-      incr slower
-      if {$slower <= 5} {
-        fail "$to: $role arc from $from is $fast_early:$fast_late at FF, $slow_early:$slow_late at SS"
+    set check [expr {$role in {setup hold recovery removal}}]
+    incr checks $check
+    foreach corners $pairs {
+      lassign $corners fast slow
+      lassign [lrange $delays [dict get $position $fast] end] fast_early fast_late
+      lassign [lrange $delays [dict get $position $slow] end] slow_early slow_late
+      if {$check} {
+        if {$fast_early == $slow_early && $fast_late == $slow_late} {
+          dict incr equal $corners
+        }
+      } elseif {$fast_early >= $slow_early || $fast_late >= $slow_late} {
+        dict incr slower $corners
+        if {[dict get $slower $corners] <= 5} {
+          fail "$to: $role arc from $from is $fast_early:$fast_late at $fast, $slow_early:$slow_late at $slow"
+        }
       }
     }
   }
 }
 if {$compared == 0} {
-  fail "no arc of the block compared between FF and SS"
+  fail "no arc of the block compared between the corners"
 }
-if {$equal > 5 || $slower > 5} {
-  fail "$equal arcs equal at FF and SS and $slower not faster at FF, of $compared"
-}
-puts "views: $compared arcs compared, $equal equal at FF and SS, $slower not faster at FF"
-
-# Hold at FF
-# The functional budgets are timed at FF as check_views.tcl times them at
-# SS. They count from the mean clock arrival at the block's registers, so
-# the model's earliest and latest derated arrival stand in for it, each at
-# the end that is worse for hold: the earliest for inputs, the latest for
-# outputs.
-set_mode hold
-define_scene ff_hold -mode hold -liberty $fast_libraries
-dict for {name clock} $clocks {
-  create_clock -name $name -period [lindex $clock 0] [get_ports [lindex $clock 1]]
-}
-set_propagated_clock [all_clocks]
-set hold_uncertainty [dict get $budgets uncertainty "* hold"]
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
-set_driving_cell -lib_cell $driver_cell -pin $driver_pin [get_ports [ports_of $driver_ports]]
-set_load $load_value [get_ports [ports_of $load_ports]]
-dict for {name value} [dict get $budgets case] {
-  set_case_analysis $value [get_ports $name]
-}
-
-# Port budgets count from the mean clock arrival at the block's registers,
-# given beside the model, plus the top's port driver on the clock
-set clock_means [read_mean_arrivals $clocks_file]
-set arrivals [dict create]
-dict for {name clock} $clocks {
-  with_output_to_variable report {report_clock_latency -clock $name -include_internal_latency -scenes ff_hold}
-  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> first last]} {
-    error "views: no clock tree path of $name in the FF model"
-  }
-  with_output_to_variable report {report_clock_latency -clock $name -scenes ff_hold}
-  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> pin_early pin_late]} {
-    error "views: no clock latency of $name at the block's pin at FF"
-  }
-  if {![dict exists $clock_means $name]} {
-    error "views: $clocks_file gives no mean arrival of $name"
-  }
-  set mean [dict get $clock_means $name]
-  set early [expr {($pin_early + $mean) * $early_derate}]
-  set late [expr {($pin_late + $mean) * $late_derate}]
-  dict set arrivals $name [list $early $late]
-  puts [format "views: %s reaches the block's registers from %.1f to %.1f ps at FF, mean %.1f ps, derated %.1f to %.1f" \
-    $name $first $last $mean $early $late]
-}
-dict for {options value} [dict get $budgets derates] {
-  set_timing_derate {*}[dict keys $options] $value
-}
-
-dict for {name budget} [dict get $budgets delays] {
-  if {![dict exists $budget min]} {
-    fail "$name: no min delay in $budget_file"
-    continue
-  }
-  lassign [dict get $arrivals [dict get $budget clock]] early late
-  set port [get_ports $name]
-  set clock [get_clocks [dict get $budget clock]]
-  if {[dict get $budget direction] eq "input"} {
-    set_input_delay -clock $clock -min [expr {[dict get $budget min] + $early}] $port
+foreach corners $pairs {
+  lassign $corners fast slow
+  set counts "[dict get $equal $corners] of $checks checks equal at $fast and $slow, [dict get $slower $corners] of [expr {$compared - $checks}] delay arcs not faster at $fast"
+  if {[dict get $equal $corners] > 0.01 * $checks || [dict get $slower $corners] > 0} {
+    fail "$fast and $slow models alike: $counts"
   } else {
-    set_output_delay -clock $clock -min [expr {[dict get $budget min] - $late}] $port
+    puts "views: $counts"
   }
 }
-dict for {name side} [dict get $budgets hold_free] {
-  set_false_path -hold -from [get_ports $name]
-}
 
+# Budgets at TT and FF
+# The functional budgets are timed at each corner as check_views.tcl times
+# them at SS, in a mode of its own: setup and hold at TT, hold at FF. Port
+# budgets count from the mean clock arrival at the block's registers, given
+# beside each model, plus the top's port driver on the clock, derated like
+# any other delay: late for input setup and output hold, early for output
+# setup and input hold. The reset bounds ignore clock latency, which the
+# model's arcs have already taken off, so they are not timed here.
 set groups {
   framer {fr_data* fr_valid fr_cal_start frame_strobe}
   subcarrier_requests {sc_req*}
@@ -512,54 +488,129 @@ set groups {
   scan_inputs {scan_in*}
   scan_outputs {scan_out*}
 }
-set grouped {}
-set table {}
-foreach {group patterns} $groups {
-  set names {}
-  foreach pattern $patterns {
-    lappend names {*}[lsearch -all -inline -glob [dict keys $top_ports] [string map {[ \\[ ] \\]} $pattern]]
+set driver_latency [dict create]
+foreach {corner sides} {TT {setup hold} FF {hold}} {
+  set_mode budgets_$corner
+  define_scene budgets_$corner -mode budgets_$corner -liberty [dict get $libraries $corner]
+  dict for {name clock} $clocks {
+    create_clock -name $name -period [lindex $clock 0] [get_ports [lindex $clock 1]]
   }
-  lappend grouped {*}$names
-  set worst {}
-  foreach name $names {
-    if {[dict exists $budgets case $name]} {
-      continue
+  set_propagated_clock [all_clocks]
+  foreach side $sides {
+    set_clock_uncertainty -$side [dict get $budgets uncertainty "* $side"] [all_clocks]
+  }
+  set_driving_cell -lib_cell $driver_cell -pin $driver_pin [get_ports [ports_of $driver_ports]]
+  set_load $load_value [get_ports [ports_of $load_ports]]
+  dict for {name value} [dict get $budgets case] {
+    set_case_analysis $value [get_ports $name]
+  }
+
+  set clocks_file $clocks_dir/scd_top_${corner}_clocks.txt
+  set clock_means [read_mean_arrivals $clocks_file]
+  set arrivals [dict create]
+  dict for {name clock} $clocks {
+    with_output_to_variable report {report_clock_latency -clock $name -include_internal_latency -scenes budgets_$corner}
+    if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> first last]} {
+      error "views: no clock tree path of $name in the $corner model"
     }
-    set slack [get_property [get_ports $name] slack_min]
-    if {![string is double -strict $slack] || abs($slack) > 1e9} {
-      fail "$name: no hold check at FF"
-      continue
+    with_output_to_variable report {report_clock_latency -clock $name -scenes budgets_$corner}
+    if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> pin_early pin_late]} {
+      error "views: no clock latency of $name at the block's pin at $corner"
     }
-    if {$slack < 0} {
-      fail [format "%s: hold slack %.1f ps at FF against the budget" $name $slack]
+    if {![dict exists $clock_means $name]} {
+      error "views: $clocks_file gives no mean arrival of $name"
     }
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack $name]
+    set mean [dict get $clock_means $name]
+    dict set driver_latency $corner $name [expr {($pin_early + $pin_late) / 2.0}]
+    set early [expr {($pin_early + $mean) * $early_derate}]
+    set late [expr {($pin_late + $mean) * $late_derate}]
+    dict set arrivals $name [list $early $late]
+    puts [format "views: %s reaches the block's registers from %.1f to %.1f ps at %s, mean %.1f ps, derated %.1f to %.1f" \
+      $name $first $last $corner $mean $early $late]
+  }
+  dict for {options value} [dict get $budgets derates] {
+    set_timing_derate {*}[dict keys $options] $value
+  }
+
+  dict for {name budget} [dict get $budgets delays] {
+    lassign [dict get $arrivals [dict get $budget clock]] early late
+    set port [get_ports $name]
+    set clock [get_clocks [dict get $budget clock]]
+    foreach side $sides {
+      set limit [dict get {setup max hold min} $side]
+      if {![dict exists $budget $limit]} {
+        fail "$name: no $limit delay in $budget_file"
+        continue
+      }
+      set value [dict get $budget $limit]
+      if {[dict get $budget direction] eq "input"} {
+        set_input_delay -clock $clock -$limit [expr {$value + ($side eq "setup" ? $late : $early)}] $port
+      } else {
+        set_output_delay -clock $clock -$limit [expr {$value - ($side eq "setup" ? $early : $late)}] $port
+      }
     }
   }
-  lappend table [list $group [llength $names] $worst]
-}
-foreach name [dict keys $top_ports] {
-  if {$name ni $grouped && $name ni $clock_ports && ![dict exists $budgets case $name] && ![dict exists $budgets hold_free $name]} {
-    fail "$name: in no port group"
+  dict for {name side} [dict get $budgets hold_free] {
+    set_false_path -hold -from [get_ports $name]
   }
-}
-puts "views: worst hold slack at FF by port group (ps, port)"
-foreach row $table {
-  lassign $row group count worst
-  puts [format "views: %-20s %4d  hold %8s %s" $group $count \
-    [expr {$worst eq "" ? "-" : [format %.1f [lindex $worst 0]]}] [lindex $worst 1]]
+
+  set grouped {}
+  set table {}
+  foreach {group patterns} $groups {
+    set names {}
+    foreach pattern $patterns {
+      lappend names {*}[lsearch -all -inline -glob [dict keys $top_ports] [string map {[ \\[ ] \\]} $pattern]]
+    }
+    lappend grouped {*}$names
+    set worst [dict create setup {} hold {}]
+    foreach name $names {
+      if {[dict exists $budgets case $name]} {
+        continue
+      }
+      foreach side $sides {
+        set slack [get_property [get_ports $name] [dict get {setup slack_max hold slack_min} $side]]
+        if {![string is double -strict $slack] || abs($slack) > 1e9} {
+          fail "$name: no $side check at $corner"
+          continue
+        }
+        if {$slack < 0} {
+          fail [format "%s: %s slack %.1f ps at %s against the budget" $name $side $slack $corner]
+        }
+        if {[dict get $worst $side] eq "" || $slack < [lindex [dict get $worst $side] 0]} {
+          dict set worst $side [list $slack $name]
+        }
+      }
+    }
+    lappend table [list $group [llength $names] [dict get $worst setup] [dict get $worst hold]]
+  }
+  foreach name [dict keys $top_ports] {
+    if {$name ni $grouped && $name ni $clock_ports && ![dict exists $budgets case $name] && ![dict exists $budgets hold_free $name]} {
+      fail "$name: in no port group"
+    }
+  }
+  puts "views: worst margin at $corner by port group (ps, port)"
+  foreach row $table {
+    lassign $row group count setup hold
+    set line [format "views: %-20s %4d" $group $count]
+    foreach side $sides {
+      set worst [expr {$side eq "setup" ? $setup : $hold}]
+      append line [format "  %s %8s %-18s" $side [expr {$worst eq "" ? "-" : [format %.1f [lindex $worst 0]]}] [lindex $worst 1]]
+    }
+    puts [string trimright $line]
+  }
 }
 
 # Mode SDCs
-# Each written SDC is read by the timer in a mode of its own, after three
-# changes that only the one-instance top needs:
+# Each mode's SDC at each corner is read by the timer in a mode of its own.
+# Its port delays must be plain delays on the block's clocks: each is the
+# budget of its source plus that corner's mean clock arrival at the block's
+# registers, derated late for input max and output min and early for input
+# min and output max. The mean is taken as the top sees it: the clock file
+# of the corner plus any latency that the SDC puts before the block's clock
+# pin. A delay that counts from a reference pin, and any other pin that the
+# SDC names, fails the check, because no top has the block's internal pins.
+# Two more changes fit the SDC to the one-instance top:
 # - current_design names the top, whose ports carry the block's names.
-# - A port delay's -reference_pin names a register clock pin inside the
-#   block, where its clock arrives at the mean latency. The top has no such
-#   pin, so the delay is moved onto the block instance's pin of the same
-#   clock (u_block/clk or u_block/cfg_clk), the nearest point on that clock
-#   tree, and its value is compared, not timed.
 # - Exceptions and derates that name only cells inside the block are held
 #   in the model's arcs already and would match nothing in the top. They are
 #   set aside, and the objects that they name must be in the sign-off
@@ -571,173 +622,220 @@ if {[llength $modes] > 0} {
   close $file
 }
 
+# A delay's mean arrival and the top's agree to the rounding of the
+# written delays.
+set mean_tolerance 0.05
+
 foreach mode $modes {
-  set view_sdc [expr {[info exists ::env(VIEW_SDC_[string toupper $mode])] ? $::env(VIEW_SDC_[string toupper $mode]) : "$views/scd_top_$mode.sdc"}]
   set source_sdc $::env(SDC_[string toupper $mode])
-
-  # Objects inside the block
-  set view [read_records $view_sdc]
-  set clock_pins [dict create]
-  foreach entry $view {
-    if {[lindex $entry 0] eq "clock"} {
-      dict set clock_pins [lindex $entry 1] "u_block/[lindex [flat_objects [lindex $entry 3]] 0 1]"
-    }
-  }
-  set inner_objects [dict create]
-  foreach entry $view {
-    foreach object [flat_objects [lrange $entry 1 end]] {
-      lassign $object kind name
-      if {$kind in {pin cell lib_cell}} {
-        dict set inner_objects $name $kind
-      }
-    }
-  }
-  dict for {name kind} $inner_objects {
-    switch -- $kind {
-      pin {
-        set at [string first " \\[file dirname $name] " $netlist]
-        if {$at < 0 || [string first ".[file tail $name](" [string range $netlist $at [string first ";" $netlist $at]]] < 0} {
-          fail "$mode: $view_sdc names pin $name, which the netlist does not have"
-        }
-      }
-      cell {
-        if {[string first " \\$name " $netlist] < 0 && [string first " $name (" $netlist] < 0} {
-          fail "$mode: $view_sdc names cell $name, which the netlist does not have"
-        }
-      }
-      lib_cell {
-        if {[string first " [file tail $name] " $netlist] < 0} {
-          fail "$mode: $view_sdc names library cell $name, which the netlist does not use"
-        }
-      }
-    }
-  }
-
-  # The copy that the top reads
-  set file [open $view_sdc]
-  set text [read $file]
-  close $file
-  set commands {}
-  set command ""
-  foreach line [split $text \n] {
-    if {[string index $line end] eq "\\"} {
-      append command [string range $line 0 end-1] " "
-      continue
-    }
-    append command $line
-    if {[string trim $command] ne "" && ![string match "#*" [string trim $command]]} {
-      lappend commands $command
-    }
-    set command ""
-  }
-  set applied {}
-  set aside 0
-  foreach command $commands {
-    if {[regexp {^\s*current_design\s} $command]} {
-      lappend applied "current_design views_top"
-      continue
-    }
-    if {[regexp {\-reference_pin \[get_pins \{[^\}]*\}\]} $command]} {
-      if {![regexp {\-clock \[get_clocks \{([^\}]*)\}\]} $command -> clock] || ![dict exists $clock_pins $clock]} {
-        fail "$mode: no clock of the block for '$command'"
-        continue
-      }
-      regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $command "-reference_pin \[get_pins {[dict get $clock_pins $clock]}\]" command
-    }
-    if {[regexp {get_cells|get_lib_cells|get_pins \{(?!u_block/)} $command]} {
-      incr aside
-      continue
-    }
-    lappend applied $command
-  }
-  set top_sdc $work/scd_top_${mode}_top.sdc
-  set out [open $top_sdc w]
-  puts $out [join $applied \n]
-  close $out
-
-  # Read in its own mode, then written back as the timer holds it
-  set read_sdc_failed [catch {
-    with_output_to_variable messages {read_sdc -mode $mode $top_sdc}
-  } error]
-  if {$read_sdc_failed} {
-    fail "$mode: the timer stopped reading $top_sdc: $error"
-    continue
-  }
-  foreach line [split $messages \n] {
-    if {[string trim $line] ne ""} {
-      fail "$mode: $line"
-    }
-  }
-  puts "views: $mode: [llength $applied] commands of $view_sdc read in the top, $aside inside the block set aside"
-  set read_back_sdc $work/scd_top_${mode}_read.sdc
-  write_sdc -mode $mode $read_back_sdc
-  set actual [digest [read_records $read_back_sdc]]
-  set expected [digest [read_records $source_sdc]]
   set source_name [file tail $source_sdc]
-  if {$aside != [dict get $expected inner]} {
-    fail "$mode: $aside exceptions and derates inside the block in the SDC, [dict get $expected inner] in $source_name"
-  }
+  set expected [digest [read_records $source_sdc]]
 
-  # Clocks, uncertainties and case values
-  foreach key {clocks uncertainty case} {
-    set found [dict get $actual $key]
-    set want [dict create]
-    dict for {name value} [dict get $expected $key] {
-      if {$key eq "uncertainty" && [lindex $name 0] eq "*"} {
-        foreach clock [dict keys [dict get $expected clocks]] {
-          dict set want "$clock [lindex $name 1]" $value
+  foreach corner $sdc_corners {
+    set label "$mode $corner"
+    set variable VIEW_SDC_[string toupper $mode]_$corner
+    set view_sdc [expr {[info exists ::env($variable)] ? $::env($variable) : "$views/scd_top_${mode}_$corner.sdc"}]
+
+    # Objects inside the block
+    set view [read_records $view_sdc]
+    set inner_objects [dict create]
+    foreach entry $view {
+      set objects [lrange $entry 1 end]
+      if {[lindex $entry 0] in {input output}} {
+        lassign $entry kind clock side value ports reference
+        set objects [list $clock $ports]
+        foreach object [flat_objects $reference] {
+          set names [lmap port [flat_objects $ports] {lindex $port 1}]
+          fail "$label: [join $names { }]: port delay counts from pin [lindex $object 1] inside the block"
         }
+      }
+      foreach object [flat_objects $objects] {
+        lassign $object kind name
+        if {$kind in {pin cell lib_cell}} {
+          dict set inner_objects $name $kind
+        }
+      }
+    }
+    dict for {name kind} $inner_objects {
+      switch -- $kind {
+        pin {
+          fail "$label: $view_sdc names pin $name inside the block"
+        }
+        cell {
+          if {[string first " \\$name " $netlist] < 0 && [string first " $name (" $netlist] < 0} {
+            fail "$label: $view_sdc names cell $name, which the netlist does not have"
+          }
+        }
+        lib_cell {
+          if {[string first " [file tail $name] " $netlist] < 0} {
+            fail "$label: $view_sdc names library cell $name, which the netlist does not use"
+          }
+        }
+      }
+    }
+
+    # The copy that the top reads
+    set file [open $view_sdc]
+    set text [read $file]
+    close $file
+    set commands {}
+    set command ""
+    foreach line [split $text \n] {
+      if {[string index $line end] eq "\\"} {
+        append command [string range $line 0 end-1] " "
         continue
       }
-      dict set want $name $value
-    }
-    dict for {name value} $want {
-      if {![dict exists $found $name]} {
-        fail "$mode: $key $name is missing in the read-back, $value in $source_name"
-      } elseif {[lindex $value 0] != [lindex [dict get $found $name] 0] || [lrange $value 1 end] ne [lrange [dict get $found $name] 1 end]} {
-        fail "$mode: $key $name is [dict get $found $name] in the read-back, $value in $source_name"
+      append command $line
+      if {[string trim $command] ne "" && ![string match "#*" [string trim $command]]} {
+        lappend commands $command
       }
+      set command ""
     }
-    dict for {name value} $found {
-      if {![dict exists $want $name]} {
-        fail "$mode: $key $name is $value in the read-back but not in $source_name"
+    set applied {}
+    set aside 0
+    foreach command $commands {
+      if {[regexp {^\s*current_design\s} $command]} {
+        lappend applied "current_design views_top"
+        continue
       }
+      if {[regexp {get_pins} $command]} {
+        continue
+      }
+      if {[regexp {get_cells|get_lib_cells} $command]} {
+        incr aside
+        continue
+      }
+      lappend applied $command
     }
-  }
+    set top_sdc $work/scd_top_${mode}_${corner}_top.sdc
+    set out [open $top_sdc w]
+    puts $out [join $applied \n]
+    close $out
 
-  # Port delays, bounds and hold exceptions
-  set wanted [dict get $expected delays]
-  set found [dict get $actual delays]
-  foreach name [lsort -unique [concat [dict keys $wanted] [dict keys $found]]] {
-    foreach field {direction clock min max} {
-      set want [expr {[dict exists $wanted $name $field] ? [dict get $wanted $name $field] : "none"}]
-      set got [expr {[dict exists $found $name $field] ? [dict get $found $name $field] : "none"}]
-      if {$field in {min max} && [string is double -strict $want] && [string is double -strict $got]} {
-        set same [expr {abs($want - $got) < 0.001}]
-      } else {
-        set same [expr {$want eq $got}]
-      }
-      if {!$same} {
-        set what [expr {$field in {min max} ? "$field delay" : $field}]
-        fail "$mode: $name: $what is $got in the read-back, $want in $source_name"
+    # Read in its own mode, then written back as the timer holds it
+    set scene sdc_${mode}_$corner
+    set_mode $scene
+    define_scene $scene -mode $scene -liberty [dict get $libraries $corner]
+    set read_sdc_failed [catch {
+      with_output_to_variable messages {read_sdc -mode $scene $top_sdc}
+    } error]
+    if {$read_sdc_failed} {
+      fail "$label: the timer stopped reading $top_sdc: $error"
+      continue
+    }
+    foreach line [split $messages \n] {
+      if {[string trim $line] ne ""} {
+        fail "$label: $line"
       }
     }
-  }
-  foreach key {bounds hold_free} {
-    set want [dict get $expected $key]
-    set got [dict get $actual $key]
-    foreach name [lsort -unique [concat [dict keys $want] [dict keys $got]]] {
-      set want_value [expr {[dict exists $want $name] ? [dict get $want $name] : "none"}]
-      set got_value [expr {[dict exists $got $name] ? [dict get $got $name] : "none"}]
-      if {$want_value ne $got_value && !([string is double -strict $want_value] && [string is double -strict $got_value] && abs($want_value - $got_value) < 0.001)} {
-        fail "$mode: $name: $key $got_value in the read-back, $want_value in $source_name"
-      }
+    puts "views: $label: [llength $applied] commands of $view_sdc read in the top, $aside inside the block set aside"
+    set read_back_sdc $work/scd_top_${mode}_${corner}_read.sdc
+    write_sdc -mode $scene $read_back_sdc
+    set actual [digest [read_records $read_back_sdc]]
+    if {$aside != [dict get $expected inner]} {
+      fail "$label: $aside exceptions and derates inside the block in the SDC, [dict get $expected inner] in $source_name"
     }
-  }
 
-  set periods [lmap {name clock} [dict get $actual clocks] {format "%s %.1f ps" $name [lindex $clock 0]}]
-  puts "views: $mode: clocks [join $periods {, }], uncertainty [join [lmap {key value} [dict get $actual uncertainty] {format "%s %s" $key $value}] {, }]"
-  puts "views: $mode: case [join [lmap {name value} [dict get $actual case] {format "%s = %s" $name $value}] {, }], [dict size $found] ports with delays, [dict size [dict get $actual bounds]] with a bound"
+    # Clocks, uncertainties and case values
+    foreach key {clocks uncertainty case} {
+      set found [dict get $actual $key]
+      set want [dict create]
+      dict for {name value} [dict get $expected $key] {
+        if {$key eq "uncertainty" && [lindex $name 0] eq "*"} {
+          foreach clock [dict keys [dict get $expected clocks]] {
+            dict set want "$clock [lindex $name 1]" $value
+          }
+          continue
+        }
+        dict set want $name $value
+      }
+      dict for {name value} $want {
+        if {![dict exists $found $name]} {
+          fail "$label: $key $name is missing in the read-back, $value in $source_name"
+        } elseif {[lindex $value 0] != [lindex [dict get $found $name] 0] || [lrange $value 1 end] ne [lrange [dict get $found $name] 1 end]} {
+          fail "$label: $key $name is [dict get $found $name] in the read-back, $value in $source_name"
+        }
+      }
+      dict for {name value} $found {
+        if {![dict exists $want $name]} {
+          fail "$label: $key $name is $value in the read-back but not in $source_name"
+        }
+      }
+    }
+
+    # Mean arrival of each clock as the top sees it at this corner
+    set clock_means [read_mean_arrivals $clocks_dir/scd_top_${corner}_clocks.txt]
+    set top_means [dict create]
+    foreach clock [dict keys [dict get $expected clocks]] {
+      with_output_to_variable report {report_clock_latency -clock $clock -scenes $scene}
+      if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> pin_early pin_late]} {
+        error "views: no clock latency of $clock at the block's pin in $label"
+      }
+      if {![dict exists $clock_means $clock]} {
+        error "views: the $corner clock file gives no mean arrival of $clock"
+      }
+      dict set top_means $clock [expr {[dict get $clock_means $clock] + ($pin_early + $pin_late) / 2.0}]
+    }
+    set derate [dict create early 1.0 late 1.0]
+    dict for {options value} [dict get $expected derates] {
+      foreach side {early late} {
+        if {[dict exists $options -$side] && ![dict exists $options -net_delay]} {
+          dict set derate $side $value
+        }
+      }
+    }
+
+    # Port delays, bounds and hold exceptions
+    set wanted [dict get $expected delays]
+    set found [dict get $actual delays]
+    set delay_means [dict create]
+    foreach name [lsort -unique [concat [dict keys $wanted] [dict keys $found]]] {
+      foreach field {direction clock min max} {
+        set want [expr {[dict exists $wanted $name $field] ? [dict get $wanted $name $field] : "none"}]
+        set got [expr {[dict exists $found $name $field] ? [dict get $found $name $field] : "none"}]
+        if {$field ni {min max} || ![string is double -strict $want] || ![string is double -strict $got]} {
+          if {$want ne $got} {
+            set what [expr {$field in {min max} ? "$field delay" : $field}]
+            fail "$label: $name: $what is $got in the read-back, $want in $source_name"
+          }
+          continue
+        }
+        set clock [dict get $wanted $name clock]
+        set input [expr {[dict get $wanted $name direction] eq "input"}]
+        set side [expr {($input == ($field eq "max")) ? "late" : "early"}]
+        set mean [expr {($got - $want) * ($input ? 1 : -1) / [dict get $derate $side]}]
+        dict lappend delay_means $clock $mean
+        if {![dict exists $top_means $clock] || abs($mean - [dict get $top_means $clock]) > $mean_tolerance} {
+          fail [format "%s: %s: %s delay %.3f in the read-back, %s in %s plus %.1f ps of mean arrival, where the top gives %.1f ps" \
+            $label $name $field $got $want $source_name $mean [dict get $top_means $clock]]
+        }
+      }
+    }
+    dict for {clock values} $delay_means {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      if {$high - $low > 0.01} {
+        fail [format "%s: the %s delays hold mean arrivals from %.3f to %.3f ps, not one" $label $clock $low $high]
+      }
+      puts [format "views: %s: %d %s delays hold a mean arrival of %.1f ps, the top gives %.1f ps (%.1f in the clock file)" \
+        $label [llength $values] $clock $low [dict get $top_means $clock] [dict get $clock_means $clock]]
+    }
+    foreach key {bounds hold_free} {
+      set want [dict get $expected $key]
+      set got [dict get $actual $key]
+      foreach name [lsort -unique [concat [dict keys $want] [dict keys $got]]] {
+        set want_value [expr {[dict exists $want $name] ? [dict get $want $name] : "none"}]
+        set got_value [expr {[dict exists $got $name] ? [dict get $got $name] : "none"}]
+        if {$want_value ne $got_value && !([string is double -strict $want_value] && [string is double -strict $got_value] && abs($want_value - $got_value) < 0.001)} {
+          fail "$label: $name: $key $got_value in the read-back, $want_value in $source_name"
+        }
+      }
+    }
+
+    set periods [lmap {name clock} [dict get $actual clocks] {format "%s %.1f ps" $name [lindex $clock 0]}]
+    puts "views: $label: clocks [join $periods {, }], uncertainty [join [lmap {key value} [dict get $actual uncertainty] {format "%s %s" $key $value}] {, }]"
+    puts "views: $label: case [join [lmap {name value} [dict get $actual case] {format "%s = %s" $name $value}] {, }], [dict size $found] ports with delays, [dict size [dict get $actual bounds]] with a bound"
+  }
 }
 
 if {$failures > 0} {

@@ -52,17 +52,17 @@ reason = "asynchronous at the pins; rst_n enters u_reset_sync, cfg_rst_n enters 
 
 # Committed hand-off views, as make views writes them
 [[rebuilt]]
-committed = "views/scd_top.lef"
+committed = "views/scd_top/scd_top.lef"
 built = "build/scd_top/views/scd_top.lef"
 
 [[rebuilt]]
-committed = "views/scd_top_*.lib"
+committed = "views/scd_top/scd_top_*.lib"
 built = "build/scd_top/views/scd_top_*.lib"
 
 [[rebuilt]]
-committed = "views/scd_top_pins.txt"
+committed = "views/scd_top/scd_top_pins.txt"
 built = "build/scd_top/views/scd_top_pins.txt"
 
 [[rebuilt]]
-committed = "views/scd_top_*_clocks.txt"
+committed = "views/scd_top/scd_top_*_clocks.txt"
 built = "build/scd_top/views/scd_top_*_clocks.txt"
