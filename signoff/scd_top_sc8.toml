@@ -49,3 +49,20 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous at the pins; rst_n enters u_reset_sync, cfg_rst_n enters u_regs.u_cfg_reset_sync and u_regs.u_handshake_reset_sync"
+
+# Committed hand-off views, as make views writes them
+[[rebuilt]]
+committed = "views/scd_top_sc8/scd_top.lef"
+built = "build/scd_top_sc8/views/scd_top.lef"
+
+[[rebuilt]]
+committed = "views/scd_top_sc8/scd_top_*.lib"
+built = "build/scd_top_sc8/views/scd_top_*.lib"
+
+[[rebuilt]]
+committed = "views/scd_top_sc8/scd_top_pins.txt"
+built = "build/scd_top_sc8/views/scd_top_pins.txt"
+
+[[rebuilt]]
+committed = "views/scd_top_sc8/scd_top_*_clocks.txt"
+built = "build/scd_top_sc8/views/scd_top_*_clocks.txt"
