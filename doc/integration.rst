@@ -9,96 +9,171 @@ subcarrier's payload in four SRAM macros and answers each modulator's
 request on the south edge with a framed 128-bit word three cycles later. A
 528-bit receive-direction bus from the FEC decoder (east) to the deframer
 (west) crosses the block in exactly two register stages. The block is one
-flat level in ASAP7 at 1.35 GHz, built with ``SUBCARRIERS`` = 7, so it has
-seven subcarrier ports and 28 SRAM macros. Its ports and registers are
-specified in the Carberry-SCD interface specification, and its floorplan and
-budgets are derived in the Carberry-SCD design plan.
+flat level in ASAP7 at 1.35 GHz. Its ports and registers are specified in
+the Carberry-SCD interface specification, and its floorplan and budgets are
+derived in the Carberry-SCD design plan.
+
+The block is built in two sizes from the same RTL, constraints and flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 24 10 32
+
+   * - Subcarriers
+     - Configuration
+     - Build folder
+     - Macros
+     - Status
+   * - 8
+     - ``scd_top_sc8``
+     - ``build/scd_top_sc8/``
+     - 32
+     - Release 2.0 block, not signed off (below)
+   * - 7
+     - ``scd_top``
+     - ``build/scd_top/``
+     - 28
+     - Release 1.1, signed off
+
+This guide describes the block at 8 subcarriers. The block at 7 is the same
+design with one queue group, one subcarrier port group and four macros
+fewer, and its figures are given beside those at 8 where they differ. The
+ID register reads 0x5CD1_0008 at 8 and 0x5CD1_0007 at 7. Make selects the
+size with ``CONFIG=scd_top_sc8``, and without it builds the block at 7.
+
+Figures of the layout at 8 are from run 28 and its sign-off run 32 (run
+record "Eight subcarriers: first layout and sign-off", ``runs/sc8.rst``),
+those at 7 from runs 24 to 27 (release 1.1), and those of the views from
+run 33 (run record "Hand-off views", ``runs/views.rst``). The SRAM macro has
+a typical-only, abstract model, so every figure on a path into or out of a
+macro, the power and the IR drop are estimates.
 
 
 Hand-off views
 --------------
 
-Everything is built by make from a clean checkout into ``build/scd_top/``.
-``make finish`` runs the flow to the GDS and ``make views`` writes the views
-of the finished block into ``build/scd_top/views/``. The LEF abstract, the
-three timing models and the pin order are also committed under ``views/``,
-and the sign-off run holds them equal to the built ones.
+``make finish CONFIG=scd_top_sc8`` runs the flow to the GDS, and ``make
+views CONFIG=scd_top_sc8`` writes the views of the finished block into
+``build/scd_top_sc8/views/``, one session a corner. The LEF abstract, the
+three timing models, the pin order and the clock files are also committed,
+in ``views/scd_top_sc8/`` for the block at 8 and ``views/scd_top/`` for the
+block at 7, and each size's sign-off configuration holds them equal to the
+built ones (rebuilt). File names are the same at both sizes, because the
+cell is ``scd_top`` at both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 18 34
+   :widths: 18 34 48
 
    * - View
-     - File
-     - Make target
+     - File (``build/scd_top_sc8/views/``)
      - Note
    * - GDS
-     - ``views/scd_top.gds`` (a copy of ``6_final.gds``)
-     - ``make views``
-     - Cells merged from the kit, macros as empty cells (below).
+     - ``scd_top.gds``
+     - A copy of ``6_final.gds``. Macros are empty cells (below).
    * - LEF abstract
-     - ``views/scd_top.lef``
-     - ``make views``
+     - ``scd_top.lef``
      - Pins and obstructions of the routed block. Committed.
-   * - Liberty, SS, TT and FF
-     - ``views/scd_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``make views``
+   * - Liberty
+     - ``scd_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Each written in a session with its corner alone, from the extracted
-       parasitics and constraints without a port driver. Committed.
-   * - Sign-off netlist
-     - ``views/scd_top.v`` (a copy of ``6_final.v``)
-     - ``make views``
-     - With the scan chains stitched.
+       parasitics, with no driver on any pin. Committed.
+   * - Netlist
+     - ``scd_top.v``
+     - The sign-off netlist ``6_final.v``, scan chains stitched.
    * - SPEF
-     - ``views/scd_top.spef``
-     - ``make views``
+     - ``scd_top.spef``
      - Our own extraction, one set of RC rules for every corner, as in
        sign-off.
    * - SDC
-     - ``views/scd_top_func.sdc``, ``scd_top_shift.sdc``
-     - ``make views``
-     - Each mode as timed on the extracted layout. The sources are
-       ``constraints/func.sdc`` and ``shift.sdc``.
+     - ``scd_top_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``, and
+       ``scd_top_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+     - Each mode at each corner, with plain port delays (below).
    * - Pin order
-     - ``views/scd_top_pins.txt``
-     - ``make views``
+     - ``scd_top_pins.txt``
      - Edge, pin, layer and centre of every signal pin. Committed.
-   * - Mean clock arrival
-     - ``views/scd_top_SS_clocks.txt``, ``_TT_clocks.txt``, ``_FF_clocks.txt``
-     - ``make views``
-     - Mean arrival of ``clk`` and ``cfg_clk`` at the block's registers at
-       each corner, from the clock pin without a driver. Every port budget
-       counts from it. Committed.
+   * - Clock files
+     - ``scd_top_SS_clocks.txt``, ``_TT_clocks.txt``, ``_FF_clocks.txt``
+     - Mean arrival of ``clk`` and ``cfg_clk`` at the block's registers,
+       from the clock pin with no driver. Committed.
    * - Bus plan
-     - ``runs/bus_plan.rst``
-     - ``make bus_plan``
-     - Measured on the routed database; ``make check_bus_plan`` compares it.
-
-``make check_views`` reads the views back in a top of one ``scd_top``
-instance, as a chip team would. With the platform's LEFs, the abstract and
-the SS model it checks every pin's edge, layer and order against the pin
-plan and every port arc against the setup and hold budgets. The FF model is
-timed for hold at every port and compared arc by arc with the SS model, and
-each mode's SDC is read by the timer in the top and compared with its
-source. The budgets count from the mean arrival in the clock files above,
-because the models' own clock tree paths give only the earliest sink (an
-SRAM clock pin) and the latest. ``make test_checks`` and ``make test_views``
-show each of these checks failing on a damaged copy (run record "Hand-off
-views").
+     - ``runs/bus_plan_sc8.rst`` (``runs/bus_plan.rst`` at 7)
+     - Measured on the routed database by ``make bus_plan``, and compared
+       with it by ``make check_bus_plan``.
 
 The timing models carry the block's derates in their setup and hold checks
 but not in their delays. The chip level must derate the models' delay arcs
 with ``set_timing_derate -cell_delay`` as it derates its own cells, and must
 not derate the models' checks again.
 
-Other targets: ``synth``, ``floorplan``, ``place``, ``cts``, ``route``,
-``eco``, ``picture``, ``equiv``, ``early``, ``ci``, ``signoff`` and
-``clean``. Each layout stage writes its own ``.odb``, ``.def`` and ``.v``, and
-``make equiv`` proves the last netlist equal to the RTL.
-
 The kit has no layout for the SRAM macro (``fakeram_256x64``), only its LEF
-and a typical-only Liberty view. The 28 macro cells in the GDS are therefore
+and a typical-only Liberty view. The 32 macro cells in the GDS are therefore
 empty, and their layout must come from wherever the chip takes its SRAM.
+
+
+Constraints of the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints (``constraints/func.sdc`` and ``shift.sdc``)
+count every port budget from the mean clock arrival at the block's
+registers. Sign-off does this through a register clocked at that mean,
+which a top cannot name. The SDC of the views therefore gives every port
+delay as a plain delay on ``clk`` or ``cfg_clk``, counted from the clock
+edge at the block's own clock pin, and adds that corner's mean arrival from
+the clock file. The mean is derated as sign-off derates its reference
+register: by 1.05 for input maximum and output minimum delays, and by 0.95
+for input minimum and output maximum delays. The clock pins have no driving
+cell in these files, as in the models, so the chip's clock tree drives them.
+A chip team times each corner with that corner's model and SDC.
+
+For example, at 8 and SS the mean ``clk`` arrival is 300.2 ps, so the
+framer's 296 ps budget becomes:
+
+.. code-block:: tcl
+
+    set_input_delay 285.190 -clock [get_clocks {clk}] -min -add_delay [get_ports {frame_strobe}]
+    set_input_delay 611.210 -clock [get_clocks {clk}] -max -add_delay [get_ports {frame_strobe}]
+
+and the 333 ps budget of ``sc_data`` becomes an output delay of 47.810 ps
+(maximum) and -315.210 ps (minimum). Apart from the port delays and the
+clock pins' driver, each file holds what its source sets: the clocks,
+uncertainties, case analysis on ``scan_en``, port drivers and loads, the
+reset bounds and the derates. Six exceptions and derates name cells inside
+the block (the register-port crossings and the SRAM derate). A top that
+times the models drops them, because the models' arcs already hold them.
+
+
+Read-back of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check_views`` reads the views back in a top of one ``scd_top``
+instance, as a chip team would, and ``make test_views`` and ``make
+test_checks`` show each of its checks failing on a damaged copy. It checks
+that:
+
+* every pin's edge, layer and order match the pin plan, and the pin order,
+  the abstract and the three models list the same pins,
+* the port budgets are met at SS (setup and hold), at TT (setup and hold)
+  and at FF (hold), with the models and the mean arrival of each corner,
+* every delay arc is faster at TT than at SS and at FF than at TT, and
+* each SDC is read by the timer without a message, names no pin inside the
+  block, and gives every port its source's budget plus the mean arrival of
+  its corner, with the same clocks, uncertainties, case values and bounds.
+
+At 8 the read-back passed on the views of run 33 (the layout of run 28).
+Its worst margins, from the mean arrival, were:
+
+=======  ================================  ================================
+Corner   Setup (ps, port)                  Hold (ps, port)
+=======  ================================  ================================
+SS       16.8 (``rx_in_data[364]``)        20.0 (``cfg_wdata[14]``)
+TT       124.1 (``rx_in_data[364]``)       8.9 (``cfg_wdata[14]``)
+FF       not timed                         5.7 (``cfg_wdata[14]``)
+=======  ================================  ================================
+
+These margins come from the models on our own extraction. Sign-off times
+the flat layout on its own extraction and finds ``rx_in_data[364]`` 2.5 ps
+short at SS (run 32).
 
 
 Neighbours
@@ -111,7 +186,7 @@ with the framer above it and the subcarrier modulators below.
 Edge   Neighbour             Ports
 =====  ====================  ===========================================
 North  Framer                ``fr_*``, ``frame_strobe``, ``clk``, ``rst_n``
-South  Modulators 0 to 6     ``sc_*``, one group under each queue group
+South  Modulators 0 to 7     ``sc_*``, one group under each queue group
 East   FEC decoder           ``rx_in_data``, ``rx_in_side``
 West   Deframer              ``rx_out_data``, ``rx_out_side``, and at the
                              north end the register port and scan
@@ -121,49 +196,55 @@ West   Deframer              ``rx_out_data``, ``rx_out_side``, and at the
 Outline and pins
 ----------------
 
-The die is 341.712 x 172.800 um, with the core 2.16 um inside it on every
-side (run record "Placement", section "Placement at SUBCARRIERS = 7", in
-``runs/placement.rst``). The long side runs east-west. The block has 2,765
-signal pins, placed by ``flow/pins.tcl`` in the order of the data flow.
-Coordinates below are on the die, from its south-west corner.
+At 8 the die is 383.184 x 174.690 um (2.19:1), with the core 2.16 um inside
+it on every side. The macro field sets the width at this size. At 7 the die
+is 341.712 x 172.800 um. The block at 8 has 2,900 signal pins, placed by
+``flow/pins.tcl`` in the order of the data flow. The figures below are from
+the pin order of run 33, in die coordinates from the south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 8 72
+   :widths: 14 8 10 10 58
 
    * - Edge
      - Layer
-     - Pins
-     - Order and place
+     - Pins at 8
+     - Pins at 7
+     - Order and place at 8
    * - North
      - M5
      - 645
+     - 645
      - ``fr_data[0]`` to ``fr_data[319]`` west to east, then ``fr_valid``,
-       ``fr_cal_start``, ``clk``, ``frame_strobe`` and ``rst_n`` at the
-       centre (x about 170 um), then ``fr_data[320]`` to ``fr_data[639]``.
-       Spread evenly from x = 3.2 to 338.6 um.
+       ``fr_cal_start``, ``clk`` (x = 191.6 um), ``frame_strobe`` and
+       ``rst_n`` at the centre, then ``fr_data[320]`` to ``fr_data[639]``,
+       from x = 3.5 to 379.7 um.
    * - South
      - M5
+     - 1,080
      - 945
-     - Subcarriers 0 to 6 west to east, each under its own queue group
-       (subcarrier s from x = 17.6 + 44.01 s to 60.1 + 44.01 s um). Within
-       a group, west to east: ``sc_req[s]``, ``sc_valid[s]``, ``sc_sof[s]``,
-       ``sc_fill[4s]`` to ``sc_fill[4s+3]``, then ``sc_data[128s]`` to
-       ``sc_data[128s+127]``.
+     - Subcarriers 0 to 7 west to east, 135 pins each under its own queue
+       group (subcarrier s from x = 16.5 + 44.01 s to 58.7 + 44.01 s um).
+       Within a group, west to east: ``sc_req[s]``, ``sc_valid[s]``,
+       ``sc_sof[s]``, ``sc_fill[4s]`` to ``sc_fill[4s+3]``, then
+       ``sc_data[128s]`` to ``sc_data[128s+127]``.
    * - East
      - M4
      - 528
+     - 528
      - ``rx_in_data[0]`` to ``rx_in_data[511]``, then ``rx_in_side[0]`` to
-       ``rx_in_side[15]``, south to north over y = 32.4 to 120.5 um.
+       ``rx_in_side[15]``, south to north over y = 32.5 to 120.4 um.
    * - West
      - M4
      - 528
-     - ``rx_out_data`` and ``rx_out_side`` in the same order and at the same
-       heights as ``rx_in`` on the east edge.
+     - 528
+     - ``rx_out_data`` and ``rx_out_side`` in the same order and at the
+       same heights as ``rx_in`` on the east edge.
    * - West, north end
      - M4
      - 119
-     - North to south over y = 169.5 to 122.7 um: ``cfg_clk``,
+     - 119
+     - North to south over y = 171.3 to 122.7 um: ``cfg_clk``,
        ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``,
        ``cfg_ack``, ``cfg_err``, ``cfg_rdata``, ``scan_en``, ``scan_in``,
        ``scan_out``, each bus with bit 0 first.
@@ -171,6 +252,73 @@ Coordinates below are on the die, from its south-west corner.
 Signals are routed on M2 to M7 inside the block, and M1 holds only the
 cells' own pins. M8 and M9 carry the block's power grid, so chip wires can
 cross the block only on M8 and M9, between its straps.
+
+
+Power grid
+----------
+
+The supply pins are the block's M9 straps, 1.6 um wide, which run
+north-south over the full core height. At 8 there are 18 VSS straps at
+x = 12.96 + 21.6 k um and 17 VDD straps at x = 23.76 + 21.6 k um (k from 0),
+and at 7 there are 16 and 15. The chip grid connects to these straps. Below
+them the block has its own M8 straps and a grid down to the M1 and M2
+rails, with M5 straps over every macro for the macros' M4 supply pins.
+
+The static IR drop inside the block must stay within 3% of the supply per
+rail, 18.9 mV at 0.63 V, measured from its M9 pins. That 3% is the block's
+own share. The drop of the chip grid down to the M9 pins adds to it, so the
+chip level budgets its share of the total separately. On the testbench's
+full-rate workload at TT the sign-off runs measured:
+
+=================  ===============  ===============
+Figure             8 (run 32)       7 (run 26)
+=================  ===============  ===============
+Power at TT        274.9 mW         242.2 mW
+Static drop, VDD   2.40%            2.36%
+Static drop, VSS   2.50%            2.43%
+=================  ===============  ===============
+
+All of these are estimates, because the macro's model states only its own
+Liberty power (216.7 mW of the 274.9 mW at 8) and its timing is typical
+only.
+
+
+Bus plan
+--------
+
+Every bus longer than 100 um has its layers, stations, repeaters and worst
+stage slack at SS measured on the routed database. At 8 (run 28,
+``runs/bus_plan_sc8.rst``):
+
+===================  ========  ===========  ===================================  ==========
+Bus                  Bits      Longest bit  Main layers                          Worst slack
+===================  ========  ===========  ===================================  ==========
+Pass-through         528       392.4 um     M6 over the macro field              8.7 ps
+Token broadcast      849       276.2 um     M4 and M6 in the north band          45.7 ps
+Packer to queue      8 x 258   161.2 um     M5 and M7 over the upper macros      93.7 ps
+Queue to builder     8 x 258   111.2 um     M5 and M7 over the lower macros      103.1 ps
+Frame strobe         1         330.9 um     M5 to M7                             199.9 ps
+Register port        50        337.1 um     M4 and M6 along the bands            34.8 ps
+Scan wiring          16        498.7 um     M2 to M7                             52.7 ps
+===================  ========  ===========  ===================================  ==========
+
+``rx_out_data`` and ``rx_out_side`` in cycle c+2 equal ``rx_in_data`` and
+``rx_in_side`` in cycle c, in every cycle of ``func``, through either reset
+and in any configuration. The two stages have no reset and no enable, so
+the outputs are undefined until two cycles after the inputs are first
+driven. In ``shift`` the stage flops are part of the scan chains.
+
+At 8, stage 1 stands in a fenced column at the east edge (flops between
+x = 369.7 and 380.2 um) and stage 2 in a like column at the west edge
+(x = 2.9 to 13.5 um), both at the height of the macro field and of the bus
+pins. Between them each bit crosses 365 um through four locked
+``BUFx4_ASAP7_75t_R`` repeaters, one in the inner channel of groups 7, 5, 3
+and 1 (6, 4, 2 and 0 at 7). The stage slacks at SS are 8.7 ps from
+``rx_in`` to stage 1, 66.7 ps between the stages and 107.4 ps from stage 2
+to ``rx_out``. Because both edges keep bit 0 at the south end and the same
+pitch, the FEC decoder and the deframer can face the block with their bus
+pins in the same order and at the same heights, and the bus then runs
+straight through.
 
 
 Clocks and resets
@@ -192,7 +340,8 @@ Clocks and resets
    * - ``cfg_clk``
      - 8 ns
      - The register-port master's clock, asynchronous to ``clk``. The block
-       crosses every access internally.
+       crosses every access internally, so the chip need not balance the
+       two.
    * - ``rst_n``
      - async
      - Core reset, active low.
@@ -201,25 +350,21 @@ Clocks and resets
      - Register-port reset, active low.
 
 In ``shift`` both clocks run at 10 ns. The budgets assume 22 ps of setup and
-8 ps of hold uncertainty on every clock.
+8 ps of hold uncertainty on every clock. The mean clock arrival at the
+registers, from the clock pin with no driver (clock files of run 33), is:
 
-The clock insertion delay from each clock pin to the block's port registers,
-measured on the routed layout with our own extraction (run 24, the layout
-of release 1.1), is:
+=======  ===============  ===============  ===================  ===================
+Corner   ``clk`` at 8     ``clk`` at 7     ``cfg_clk`` at 8     ``cfg_clk`` at 7
+=======  ===============  ===============  ===================  ===================
+SS       300.2 ps         297.4 ps         111.8 ps             124.6 ps
+TT       224.6 ps         222.2 ps         85.2 ps              95.9 ps
+FF       181.6 ps         179.3 ps         69.7 ps              79.2 ps
+=======  ===============  ===============  ===================  ===================
 
-=======  =========================  =========================  ====================
-Corner   ``clk``, mean at the       ``clk``, port registers    ``cfg_clk``, mean
-         registers                  against the mean
-=======  =========================  =========================  ====================
-SS       325.7 ps                   -12.7 to +17.3 ps          148.9 ps
-FF       190.0 ps                   -6.6 to +14.1 ps           88.2 ps
-=======  =========================  =========================  ====================
-
-These figures count the constraints' port driver. The timing models, which
-leave the driver to the chip, place the mean ``clk`` arrival at 297.4 ps at
-SS, 222.2 ps at TT and 179.3 ps at FF (the clock files above). ``cfg_clk`` is asynchronous to
-``clk``, and the block crosses between them internally, so the chip need not
-balance the two.
+The registers on port paths sit within 17.7 ps of the mean at SS at 8
+(18.5 ps at 7), against a limit of 37 ps (sign-off's port skew, runs 32 and
+26). The macros' clock pins are clocked early on purpose and are not port
+registers.
 
 Both resets may be asserted and released at any time, because each passes
 through a two-flop synchronizer inside the block (``rst_n`` into ``clk``,
@@ -241,11 +386,12 @@ cycle-exact behaviour.
 Port budgets
 ------------
 
-These are the specification's limits. Each maximum delay is the part of the
-clock period that the neighbour uses outside the block, counted from the
-mean clock arrival at the block's registers. The minimum delays are 0 on
-every port. Every input is assumed driven by ``BUFx4_ASAP7_75t_L`` and every
-output loaded with 10 fF.
+These are the specification's limits, the same at both sizes. Each maximum
+delay is the part of the clock period that the neighbour uses outside the
+block, counted from the mean clock arrival at the block's registers. The
+minimum delays are 0 on every port. Every input is assumed driven by
+``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. The SDC of the
+views gives the same budgets as plain delays (see above).
 
 .. list-table::
    :header-rows: 1
@@ -287,54 +433,6 @@ three ``clk`` cycles later (the specification allows six), and the
 pass-through takes exactly two.
 
 
-Pass-through bus
-----------------
-
-``rx_out_data`` and ``rx_out_side`` in cycle c+2 equal ``rx_in_data`` and
-``rx_in_side`` in cycle c, in every cycle of ``func``, through either reset
-and in any configuration. The two stages have no reset and no enable, so the
-outputs are undefined until two cycles after the inputs are first driven. In
-``shift`` the stage flops are part of the scan chains.
-
-Stage 1 sits in a fenced column 12 um wide at the east edge (x = 327.6 to
-339.6 um) and stage 2 in a like column at the west edge (x = 2.2 to
-14.2 um), both at the height of the macro field and of the bus pins. Between
-them each bit crosses about 325 um of macro field through four locked
-``BUFx4_ASAP7_75t_R`` repeaters, one in the inner channel of every second
-queue group (groups 6, 4, 2 and 0), about 88 um apart. The bus is planned on
-M6 over the macros. On the routed design of run 16 the stage-to-stage path
-has +83.2 ps of setup slack at SS, the input stage +50.2 ps against the
-407 ps budget and the output stage +147.9 ps against the 370 ps budget (run
-record "Bus plan").
-
-Because both edges keep bit 0 at the south end and the same pitch, the FEC
-decoder and the deframer can face the block with their bus pins in the same
-order and at the same heights, and the bus then runs straight through.
-
-
-Power
------
-
-The supply pins are the block's M9 straps, which run north-south over the
-full core height, 1.6 um wide. There are 16 VSS straps at x = 12.96 + 21.6 k
-um and 15 VDD straps at x = 23.76 + 21.6 k um (k from 0). The chip grid
-connects to these straps. Below them the block has its own M8 straps and a
-grid down to the M1 and M2 rails, with M5 straps over every macro for the
-macros' M4 supply pins.
-
-The static IR drop inside the block must stay within 3% of the supply per
-rail, 18.9 mV at 0.63 V, measured from its M9 pins. That 3% is the block's
-own share. The drop of the chip grid down to the M9 pins adds to it, so the
-chip level budgets its share of the total separately. For IR analysis each
-macro draws 3.0 mW at full access rate (an estimate), 84 mW for the 28
-macros. On the sign-off run of the final layout (run 17) the block drew
-244.6 mW on the testbench's full-rate workload at TT, and its static drop
-was 2.37% (16.6 mV) on VDD and 2.50% (17.5 mV) on VSS, with every M9 pin
-held at the ideal supply. Both figures are estimates, because the macro's
-3.0 mW is one and its timing view is typical only. The worst drop lies over
-the pass-through repeaters in channel 2, near the middle of the field.
-
-
 Scan
 ----
 
@@ -359,28 +457,22 @@ Every flop is a scan flop, and the clock gates pass the clock whenever
 
 There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``:
 
-.. list-table::
-   :header-rows: 1
+=======  ===========  ========================  ========================
+Chains   Clock        Flops each at 8           Flops each at 7
+=======  ===========  ========================  ========================
+0 to 14  ``clk``      2,152 or 2,153            1,927 or 1,928
+15       ``cfg_clk``  90                        90
+=======  ===========  ========================  ========================
 
-   * - Chains
-     - Clock
-     - Flops (placement at 7)
-   * - 0 to 14
-     - ``clk``
-     - 1,927 or 1,928 each
-   * - 15
-     - ``cfg_clk``
-     - 90
-
-At 100 MHz a full load takes about 19.3 us. The chains are stitched by
-location after the first global placement and put in order of clock arrival
-once the clock tree is built, so their order changes with each layout. The
-clock tree stage writes it to
-``build/scd_top/reports/4_cts_scan_chains.txt``. Each flop takes its scan
-input from the inverted output of the flop before it, so the data inverts at
-every stage of a chain. The RTL ties ``scan_out`` low, so only netlists from
-placement on can shift. No capture mode is constrained and no test patterns
-exist.
+At 100 MHz a full load takes about 21.5 us at 8 (19.3 us at 7). The chains
+are stitched by location after the first global placement and put in order
+of clock arrival once the clock tree is built, so their order changes with
+each layout. The clock tree stage writes it to
+``build/scd_top_sc8/reports/4_cts_scan_chains.txt``. Each flop takes its
+scan input from the inverted output of the flop before it, so the data
+inverts at every stage of a chain. The RTL ties ``scan_out`` low, so only
+netlists from placement on can shift. No capture mode is constrained and no
+test patterns exist.
 
 
 Open items
@@ -388,21 +480,16 @@ Open items
 
 These items affect integration and are not closed:
 
-* The block has seven subcarrier ports. A wavelength that needs eight
-  modulators needs the block at ``SUBCARRIERS`` = 8, the configuration
-  ``scd_top_sc8``: 89,325 cells in synthesis against the specification's
-  estimate of 82,000, and a 383.184 x 174.690 um die with eight subcarrier
-  port groups on the south edge. It is laid out to GDS but not signed off
-  (setup at SS misses by 2.5 ps on one end), and its hand-off views are not
-  built yet (run record "Eight subcarriers: first layout and sign-off").
+* The block at 8 is not signed off. Its whole sign-off run (run 32) misses
+  setup at SS by 2.5 ps on one end, ``rx_in_data[364]`` into its stage 1
+  flop, where hold cells that the flow added at FF for its own port
+  reference take 108 ps of the path. Its views are provisional and will be
+  written again from the closed layout.
 * The SRAM macro has no layout in the kit and only a typical timing view, so
   every figure on a path into or out of a macro, the power and the IR drop
   are estimates.
-* The timing models were read back at SS and FF, the TT model was not, and
-  no chip-level flow has read the GDS, the netlist or the SPEF (run record
-  "Hand-off views").
-* The block's constraints count port budgets from the mean clock arrival
-  through a procedure that the sign-off installation provides. The
-  chip-level SDC must carry the same budgets as plain delays, as the
-  written ``views/scd_top_func.sdc`` does not (its delays still name an
-  internal reference pin).
+* No chip-level flow has read the GDS, the netlist or the SPEF. The models
+  and SDCs were read only in the one-instance top of ``make check_views``.
+* The SDC's delays count from the mean arrival at the registers. A chip
+  that places a neighbour's registers at another point of the clock tree
+  must move the budgets by the difference itself.

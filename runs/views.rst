@@ -340,3 +340,105 @@ four SDC cases in ``make test_views`` on the built SDCs, which ``make
 signoff`` runs. The whole read-back takes about a minute, most of it in the
 arc comparison.
 
+
+Run 33: views at 8, the TT model and plain port delays
+-------------------------------------------------------
+
+Run 33 built the views of both sizes (``make views``, 4 threads) on
+layouts built from commit ``4ced737``, whose ECO summaries equal those of
+runs 28 (at 8: +3.3 ps, hold +6.6 ps, 108,899 cells) and 24 (at 7), and
+read them back with ``make check_views``, ``make test_views`` and ``make
+test_checks``. The committed views now lie in a folder per configuration,
+``views/scd_top_sc8/`` and ``views/scd_top/``, and each sign-off
+configuration holds its own folder equal to its build (rebuilt, 8 of 8
+items at each size, ``--only rebuilt``). The views at 7 came out byte for
+byte as committed for release 1.1. The three sessions of one size took about
+a minute together, and a whole read-back about a minute.
+
+The views' SDC gave each port delay with ``-reference_pin`` on the register
+that the constraints' ``at_mean_arrival`` chose, a pin inside the block that
+no top has, and the read-back moved those delays onto the block's clock pin
+and compared only their values. ``flow/views.tcl`` now writes each mode at
+each corner and turns every port delay into a plain delay on its clock,
+counted from the edge at the block's clock pin. It adds the corner's mean
+arrival from the clock file, derated as sign-off derates its reference
+register, and drops the driving cell of the two clock pins, as the models
+do. At 7 and SS:
+
+.. code-block:: text
+
+    before  set_input_delay 296.0000 -clock [get_clocks {clk}] -max -add_delay
+                -reference_pin [get_pins {g_sc[6].u_queue.g_entry[1].data[165]$_DFF_P_/CLK}] [get_ports {frame_strobe}]
+    after   set_input_delay 608.270 -clock [get_clocks {clk}] -max -add_delay [get_ports {frame_strobe}]
+
+The SDC read-back now fails on any reference pin or other pin inside the
+block, and it checks every port delay against its source's budget plus the
+mean arrival that the top sees at that corner. In all twelve files, every
+``clk`` and ``cfg_clk`` delay held exactly the clock file's mean (300.2 and
+111.8 ps at SS at 8), and each file applied its commands in the top with no
+message, six set aside as inside the block, as in its source.
+
+The TT model is now read like the others. The three models list the same
+pins, every delay arc must be faster at TT than at SS and at FF than at TT,
+and the budgets are timed at TT for setup and hold with the TT mean. Setup
+and hold checks may change either way between corners, and one or two of
+about 5,000 met to the 0.01 ps by chance between two corners, so equal
+checks fail only above 1%. A model copied from another corner has them all equal.
+
+=====================================  ================  ================
+Arcs compared (run 33)                 7                 8
+=====================================  ================  ================
+Delay arcs not faster, FF/SS, TT/SS,   0, 0, 0 of 6,072  0, 0, 0 of 6,608
+FF/TT
+Checks equal, FF/SS, TT/SS, FF/TT      0, 0, 1 of 4,982  0, 2, 1 of 4,986
+=====================================  ================  ================
+
+Worst margins of the read-back at 8, from the mean arrival, with
+the derates of the constraints:
+
+=====================  =====  ====================================  ====================================
+Port group             Ports  Setup SS / TT at 8 (ps)               Hold SS / TT / FF at 8 (ps)
+=====================  =====  ====================================  ====================================
+Framer                 643    87.0 / 203.3 (``fr_data[128]``)       32.3 / 22.3 / 13.2
+Subcarrier requests    8      159.6 / 250.7 (``sc_req[3]``)         69.9 / 41.4 / 23.1
+Subcarrier outputs     1,072  66.8 / 166.4 (``sc_data[107]``)       62.2 / 38.2 / 23.5
+Bus in                 528    16.8 / 124.1 (``rx_in_data[364]``)    45.6 / 23.6 / 11.9
+Bus out                528    106.1 / 183.4 (``rx_out_data[493]``)  53.0 / 35.7 / 26.1
+Register-port inputs   50     4330.2 / 4477.7 (``cfg_req``)         20.0 / 8.9 / 5.7 (``cfg_wdata[14]``)
+Register-port outputs  34     4212.2 / 4401.4 (``cfg_rdata[9]``)    141.8 / 88.0 / 57.3
+Scan inputs            16     144.7 / 215.6                         37.9 / 26.2 / 14.9
+Scan outputs           16     51.8 / 156.6 (``scan_out[8]``)        173.7 / 109.5 / 73.5
+=====================  =====  ====================================  ====================================
+
+At 7 the SS and FF figures are those of release 1.1 above, and at TT the
+worst were 157.5 ps of setup (``rx_out_data[225]``) and 8.7 ps of hold
+(``cfg_wdata[13]``). The pins at 8 were 645 on the north edge and 1,080 on
+the south edge on M5, 528 on the east edge and 647 on the west edge on M4,
+with 8 subcarrier port groups and no pin off the plan. The read-back gives
+``rx_in_data[364]`` 16.8 ps of setup at SS, where sign-off finds it 2.5 ps
+short (run 32). The model and our own extraction stand between the two, and
+this record does not resolve the difference.
+
+Each new case was seen to fail once, at both sizes:
+
+==============================================  =======================================================
+Damaged copy (``tests/cases/``)                 Message
+==============================================  =======================================================
+``views_tt_from_ss.sed``, SS model as TT        ``TT and SS models alike``
+``views_ff_from_ss.sed``, SS model as FF        ``FF and SS models alike``
+``views_func_reference_unknown.sed``            ``frame_strobe: port delay counts from pin
+                                                u_missing.flop$_DFF_P_/CLK inside the block``
+``views_func_mean_left_out.sed``                ``rx_in_data[7]: max delay 407.000 in the read-back,
+                                                407 in func.sdc plus 0.0 ps of mean arrival``
+==============================================  =======================================================
+
+The other damaged copies failed as before, with the corner in their
+messages. ``make test_checks`` passed at 7. At 8 it stops before the views
+at the stage gate's own case, whose setup slack ``signoff/pending`` lists at
+that size, so its four cases on the committed views at 8 were run by hand
+with the same commands, and each failed as expected.
+
+Not checked: no chip-level flow read the GDS, the netlist, the SPEF or the
+new SDCs, and the SDCs were not timed through the models, only compared with
+their sources. Every figure on a path into or out of an SRAM macro rests on
+its typical-only view and is an estimate.
