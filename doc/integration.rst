@@ -44,7 +44,7 @@ size with ``CONFIG=scd_top_sc8``, and without it builds the block at 7.
 Figures of the layout at 8 are from run 28 and its sign-off run 32 (run
 record "Eight subcarriers: first layout and sign-off", ``runs/sc8.rst``),
 those at 7 from runs 24 to 27 (release 1.1), and those of the views from
-run 33 (run record "Hand-off views", ``runs/views.rst``). The SRAM macro has
+run 36 (run record "Hand-off views", ``runs/views.rst``). The SRAM macro has
 a typical-only, abstract model, so every figure on a path into or out of a
 macro, the power and the IR drop are estimates.
 
@@ -160,7 +160,7 @@ that:
   block, and gives every port its source's budget plus the mean arrival of
   its corner, with the same clocks, uncertainties, case values and bounds.
 
-At 8 the read-back passed on the views of run 33 (the layout of run 28).
+At 8 the read-back passed on the views of run 36 (the layout of run 28).
 Its worst margins, from the mean arrival, were:
 
 =======  ================================  ================================
@@ -200,7 +200,7 @@ At 8 the die is 383.184 x 174.690 um (2.19:1), with the core 2.16 um inside
 it on every side. The macro field sets the width at this size. At 7 the die
 is 341.712 x 172.800 um. The block at 8 has 2,900 signal pins, placed by
 ``flow/pins.tcl`` in the order of the data flow. The figures below are from
-the pin order of run 33, in die coordinates from the south-west corner.
+the pin order of run 36, in die coordinates from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ Clocks and resets
 
 In ``shift`` both clocks run at 10 ns. The budgets assume 22 ps of setup and
 8 ps of hold uncertainty on every clock. The mean clock arrival at the
-registers, from the clock pin with no driver (clock files of run 33), is:
+registers, from the clock pin with no driver (clock files of run 36), is:
 
 =======  ===============  ===============  ===================  ===================
 Corner   ``clk`` at 8     ``clk`` at 7     ``cfg_clk`` at 8     ``cfg_clk`` at 7

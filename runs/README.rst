@@ -40,11 +40,14 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 30     sc8.rst, whole run at 8          sign-off     -2.5      -2.5      +2.5         n/a         0      19,253
 31     sc8.rst, bench at 4, 7 and 8     bench        n/a       n/a       n/a          n/a         n/a    n/a
 32     sc8.rst, run 30 repeated         sign-off     -2.5      -2.5      +2.5         n/a         0      19,253
-33     views.rst, views at 7 and 8      views        n/a       n/a       n/a          n/a         n/a    n/a
+33     closure_sc8.rst, port reference  eco          +20.0     0         +6.6         not kept    0      19,248
+34     closure_sc8.rst, placement at 8  eco          +10.9     0         +6.6         1 track     0      19,335
+35     closure_sc8.rst, flow at 7       eco          +32.2     0         +6.5         2 tracks    0      17,113
+36     views.rst, views at 7 and 8      views        n/a       n/a       n/a          n/a         n/a    n/a
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
-before any buffering. Runs 1 to 5 and 28 to 32 were at 8 subcarriers, run 33 at both sizes and the rest at 7, and runs 28 to 32 are of the configuration ``scd_top_sc8``. Runs
+before any buffering. Runs 1 to 5 and 28 to 32 were at 8 subcarriers, run 36 at both sizes and the rest at 7, and runs 28 to 32 are of the configuration ``scd_top_sc8``. Runs
 7, 9, 12 to 16, 19 to 22, 24 and 28 are on our own extraction, runs 8, 10,
 11, 17, 18, 23, 25 to 27, 30 and 32 on sign-off's. Runs 19 to 21 start from the
 placement of release 1.0. Overflow in runs 13 to 16 is the global route's total over the

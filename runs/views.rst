@@ -341,10 +341,10 @@ signoff`` runs. The whole read-back takes about a minute, most of it in the
 arc comparison.
 
 
-Run 33: views at 8, the TT model and plain port delays
+Run 36: views at 8, the TT model and plain port delays
 -------------------------------------------------------
 
-Run 33 built the views of both sizes (``make views``, 4 threads) on
+Run 36 built the views of both sizes (``make views``, 4 threads) on
 layouts built from commit ``4ced737``, whose ECO summaries equal those of
 runs 28 (at 8: +3.3 ps, hold +6.6 ps, 108,899 cells) and 24 (at 7), and
 read them back with ``make check_views``, ``make test_views`` and ``make
@@ -386,7 +386,7 @@ about 5,000 met to the 0.01 ps by chance between two corners, so equal
 checks fail only above 1%. A model copied from another corner has them all equal.
 
 =====================================  ================  ================
-Arcs compared (run 33)                 7                 8
+Arcs compared (run 36)                 7                 8
 =====================================  ================  ================
 Delay arcs not faster, FF/SS, TT/SS,   0, 0, 0 of 6,072  0, 0, 0 of 6,608
 FF/TT
