@@ -47,7 +47,7 @@ export DESIGN DESIGN_FILE THREADS RTL_INCLUDES RTL_DEFINES RESULTS PLATFORM_DIR 
 
 include tools/make.mk
 
-.PHONY: all synth floorplan place cts route eco finish views picture ci early equiv signoff clean FORCE \
+.PHONY: all synth floorplan place cts route eco leakage finish views picture ci early equiv signoff clean FORCE \
 	check_floorplan scan_sim reset_sim bench_size test_checks gates bus_plan check_bus_plan hold_correlation hold_classes sram_clock slvt_slack
 FORCE:
 
@@ -91,10 +91,11 @@ $(eval $(call layout_stage,place,3_place,$(RESULTS)/2_floorplan.odb))
 $(eval $(call layout_stage,cts,4_cts,$(RESULTS)/3_place.odb))
 $(eval $(call layout_stage,route,5_route,$(RESULTS)/4_cts.odb))
 $(eval $(call layout_stage,eco,5_eco,$(RESULTS)/5_route.odb))
-$(eval $(call layout_stage,finish,6_final,$(RESULTS)/5_eco.odb))
+$(eval $(call layout_stage,leakage,5_leakage,$(RESULTS)/5_eco.odb))
+$(eval $(call layout_stage,finish,6_final,$(RESULTS)/5_leakage.odb))
 
 # How far the flow goes: the last stage that has a script
-CHECKPOINTS := floorplan:2_floorplan place:3_place cts:4_cts route:5_route eco:5_eco finish:6_final
+CHECKPOINTS := floorplan:2_floorplan place:3_place cts:4_cts route:5_route eco:5_eco leakage:5_leakage finish:6_final
 REACHED := $(foreach pair,$(CHECKPOINTS),$(if $(wildcard flow/$(firstword $(subst :, ,$(pair))).tcl),$(pair)))
 LAST_STAGE := $(or $(firstword $(subst :, ,$(lastword $(REACHED)))),synth)
 # The floorplan's netlist has open scan inputs until the chains are stitched
@@ -141,9 +142,9 @@ CI_CHECKS_RELEASED := lock,design,bench,coverage,mutants
 CI_CHECKS_DERIVED := lock,design,bench
 CI_CHECKS := $(if $(CONFIG_SUFFIX),$(CI_CHECKS_DERIVED),$(CI_CHECKS_RELEASED))
 
-# CI runs the flow through detailed routing and its ECO; the GDS is left to
-# make finish.
-CI_STAGE := $(if $(filter eco:%,$(REACHED)),eco,$(if $(filter route:%,$(REACHED)),route,$(LAST_STAGE)))
+# CI runs the flow through detailed routing, its ECO and the swap of SLVT
+# cells to LVT; the GDS is left to make finish.
+CI_STAGE := $(or $(firstword $(foreach stage,leakage eco route,$(if $(filter $(stage):%,$(REACHED)),$(stage)))),$(LAST_STAGE))
 
 .PHONY: ci_config
 ci:
@@ -174,6 +175,7 @@ gates: $(CI_STAGE)
 		--clock-report $(RESULTS)/reports/5_route_clocks.txt)
 	$(if $(filter eco:%,$(REACHED)),$(STAGE_GATE) $(RESULTS)/reports/5_eco_summary.txt \
 		--require wns_ps hold_wns_ps router_violations antenna_violations)
+	$(if $(filter leakage:%,$(REACHED)),$(STAGE_GATE) $(RESULTS)/reports/5_leakage_summary.txt --require wns_ps hold_wns_ps)
 
 early: $(EARLY_STAGE)
 	signoff run signoff/$(CONFIG).toml --early $(EARLY_INPUT)

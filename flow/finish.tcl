@@ -1,7 +1,7 @@
-# Filler cells, final views and the GDS of 5_eco (or of the stage that FINISH_FROM names)
+# Filler cells, final views and the GDS of 5_leakage (or of the stage that FINISH_FROM names)
 
 set ::clock_tree_built 1
-set routed 5_eco
+set routed 5_leakage
 if {[info exists ::env(FINISH_FROM)]} {
   set routed $::env(FINISH_FROM)
 }
