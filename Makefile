@@ -245,17 +245,17 @@ BENCH_SIZE := 4
 bench_size:
 	python3 scripts/bench_size.py --size $(BENCH_SIZE) --design $(DESIGN_FILE) --work $(RESULTS)/checks/bench_size_$(BENCH_SIZE)
 
-# Bus plan measured on the routed design after its ECO, which the finish
-# stage only fills
+# Bus plan measured on the routed design after its ECO and the swap to LVT,
+# which the finish stage only fills
 BUS_PLAN := $(RESULTS)/reports/bus_plan.json
 BUS_PLAN_RECORD := runs/bus_plan$(CONFIG_SUFFIX).rst
-BUS_PLAN_INPUTS := BUS_PLAN_LAYOUT=$(RESULTS)/5_eco.def BUS_PLAN_PARASITICS=$(RESULTS)/5_eco.spef
+BUS_PLAN_INPUTS := BUS_PLAN_LAYOUT=$(RESULTS)/5_leakage.def BUS_PLAN_PARASITICS=$(RESULTS)/5_leakage.spef
 
-$(BUS_PLAN): $(RESULTS)/5_eco.odb scripts/bus_plan.tcl $(SDC_FUNC)
+$(BUS_PLAN): $(RESULTS)/5_leakage.odb scripts/bus_plan.tcl $(SDC_FUNC)
 	$(BUS_PLAN_INPUTS) $(call run_layout,scripts/bus_plan.tcl,bus_plan)
 
 # Rewrites the committed bus plan from the present routed design
-bus_plan: eco
+bus_plan: leakage
 	$(BUS_PLAN_INPUTS) BUS_PLAN_RECORD=$(BUS_PLAN_RECORD) $(call run_layout,scripts/bus_plan.tcl,bus_plan)
 
 # The committed bus plan must match the routed design and the plan's rules
