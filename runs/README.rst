@@ -55,4 +55,5 @@ leaves out the macros unless marked. The bus plan of the routed design is in
 ``rtl_freeze.rst``, the hand-off views in ``views.rst``, the hold correlation
 in ``hold_correlation.rst``, release 1.0 in ``release-1.0.rst``, the hold
 buffers by class in ``hold_recovery.rst``, release 1.1 in
-``release-1.1.rst`` and the block at 8 subcarriers in ``sc8.rst``.
+``release-1.1.rst``, the block at 8 subcarriers in ``sc8.rst`` and the
+swap of SLVT cells to LVT after the ECO in ``leakage.rst``.
