@@ -47,7 +47,7 @@ export DESIGN DESIGN_FILE THREADS RTL_INCLUDES RTL_DEFINES RESULTS PLATFORM_DIR 
 
 include tools/make.mk
 
-.PHONY: all synth floorplan place cts route eco finish views picture ci early equiv signoff clean FORCE \
+.PHONY: all synth floorplan place cts route eco leakage finish views picture ci early equiv signoff clean FORCE \
 	check_floorplan scan_sim reset_sim bench_size test_checks gates bus_plan check_bus_plan hold_correlation hold_classes sram_clock slvt_slack
 FORCE:
 
@@ -92,10 +92,11 @@ $(eval $(call layout_stage,place,3_place,$(RESULTS)/2_floorplan.odb))
 $(eval $(call layout_stage,cts,4_cts,$(RESULTS)/3_place.odb))
 $(eval $(call layout_stage,route,5_route,$(RESULTS)/4_cts.odb))
 $(eval $(call layout_stage,eco,5_eco,$(RESULTS)/5_route.odb))
-$(eval $(call layout_stage,finish,6_final,$(RESULTS)/5_eco.odb))
+$(eval $(call layout_stage,leakage,5_leakage,$(RESULTS)/5_eco.odb))
+$(eval $(call layout_stage,finish,6_final,$(RESULTS)/5_leakage.odb))
 
 # How far the flow goes: the last stage that has a script
-CHECKPOINTS := floorplan:2_floorplan place:3_place cts:4_cts route:5_route eco:5_eco finish:6_final
+CHECKPOINTS := floorplan:2_floorplan place:3_place cts:4_cts route:5_route eco:5_eco leakage:5_leakage finish:6_final
 REACHED := $(foreach pair,$(CHECKPOINTS),$(if $(wildcard flow/$(firstword $(subst :, ,$(pair))).tcl),$(pair)))
 LAST_STAGE := $(or $(firstword $(subst :, ,$(lastword $(REACHED)))),synth)
 # The floorplan's netlist has open scan inputs until the chains are stitched
@@ -144,9 +145,9 @@ picture: finish
 CI_CONFIGS := scd_top scd_top_sc8
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-# CI runs the flow through detailed routing and its ECO; the GDS is left to
-# make finish.
-CI_STAGE := $(if $(filter eco:%,$(REACHED)),eco,$(if $(filter route:%,$(REACHED)),route,$(LAST_STAGE)))
+# CI runs the flow through detailed routing, its ECO and the swap of SLVT
+# cells to LVT; the GDS is left to make finish.
+CI_STAGE := $(or $(firstword $(foreach stage,leakage eco route,$(if $(filter $(stage):%,$(REACHED)),$(stage)))),$(LAST_STAGE))
 
 .PHONY: ci_config
 ci:
@@ -177,6 +178,7 @@ gates: $(CI_STAGE)
 		--clock-report $(RESULTS)/reports/5_route_clocks.txt)
 	$(if $(filter eco:%,$(REACHED)),$(STAGE_GATE) $(RESULTS)/reports/5_eco_summary.txt \
 		--require wns_ps hold_wns_ps router_violations antenna_violations)
+	$(if $(filter leakage:%,$(REACHED)),$(STAGE_GATE) $(RESULTS)/reports/5_leakage_summary.txt --require wns_ps hold_wns_ps)
 
 early: $(EARLY_STAGE)
 	signoff run signoff/$(CONFIG).toml --early $(EARLY_INPUT)
@@ -246,17 +248,17 @@ BENCH_SIZE := 4
 bench_size:
 	python3 scripts/bench_size.py --size $(BENCH_SIZE) --design $(DESIGN_FILE) --work $(RESULTS)/checks/bench_size_$(BENCH_SIZE)
 
-# Bus plan measured on the routed design after its ECO, which the finish
-# stage only fills
+# Bus plan measured on the routed design after its ECO and the swap to LVT,
+# which the finish stage only fills
 BUS_PLAN := $(RESULTS)/reports/bus_plan.json
 BUS_PLAN_RECORD := runs/bus_plan$(CONFIG_SUFFIX).rst
-BUS_PLAN_INPUTS := BUS_PLAN_LAYOUT=$(RESULTS)/5_eco.def BUS_PLAN_PARASITICS=$(RESULTS)/5_eco.spef
+BUS_PLAN_INPUTS := BUS_PLAN_LAYOUT=$(RESULTS)/5_leakage.def BUS_PLAN_PARASITICS=$(RESULTS)/5_leakage.spef
 
-$(BUS_PLAN): $(RESULTS)/5_eco.odb scripts/bus_plan.tcl $(SDC_FUNC)
+$(BUS_PLAN): $(RESULTS)/5_leakage.odb scripts/bus_plan.tcl $(SDC_FUNC)
 	$(BUS_PLAN_INPUTS) $(call run_layout,scripts/bus_plan.tcl,bus_plan)
 
 # Rewrites the committed bus plan from the present routed design
-bus_plan: eco
+bus_plan: leakage
 	$(BUS_PLAN_INPUTS) BUS_PLAN_RECORD=$(BUS_PLAN_RECORD) $(call run_layout,scripts/bus_plan.tcl,bus_plan)
 
 # The committed bus plan must match the routed design and the plan's rules
