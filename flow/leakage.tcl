@@ -9,7 +9,7 @@ set reports $results/reports
 
 # The LVT twin has the SLVT cell's footprint and pins, so the wires stay as
 # they are and one extraction serves before and after.
-read_extracted_parasitics $results/5_leakage.spef
+read_extracted_parasitics $results/5_leakage.spef 5_leakage
 write_stage_summary 5_leakage_before
 
 # An SLVT cell is swapped when every path through it has more than this much
