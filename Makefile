@@ -188,9 +188,10 @@ equiv: $(EQUIV_STAGE)
 
 # The whole sign-off: the project's own checks first, then the sign-off
 # command, which records the figures of each size in runs/signoff.csv.
-# RELEASE=1 applies the release bars in the same run.
+# RELEASE=1 makes it the release run instead, which applies the release
+# bars and compares the figures with that record.
 SIGNOFF_JOBS := 4
-SIGNOFF_RECORD := --record $(if $(RELEASE),--release)
+SIGNOFF_RECORD := $(if $(RELEASE),--release,--record)
 
 # A failing project check does not stop the sign-off command, so that a
 # layout that is not yet closed still gets its whole run.

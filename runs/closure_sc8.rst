@@ -107,3 +107,58 @@ scan links (132 to 264), because it resizes much of the design and the
 chains' neighbours move. The placed slack at 8 is now within the period's
 5% (-37 ps) with room, so ``stage_setup_slack_sc8`` left
 ``signoff/pending``.
+
+SLVT cells back to LVT
+----------------------
+
+The new leakage stage (``flow/leakage.tcl``, record ``leakage.rst``) swaps
+the SLVT cells that keep over 100 ps of setup slack at SS back to LVT on the
+routed database, with no new wire. On the layouts of runs 34 and 35, rebuilt
+with the stage as runs 37 at 8 and 38 at 7 (``reports/5_leakage_swap.txt``):
+
+==============================  ==============  ==============
+Figure                          8 (run 37)      7 (run 38)
+==============================  ==============  ==============
+SLVT cells before               7,631 (7.0%)    5,825 (6.2%)
+SLVT cells after                3,691 (3.4%)    3,496 (3.7%)
+Swapped, taken back             3,940, 0        2,329, 47
+Cell leakage at TT              104.7 to 78.3   91.9 to 73.1
+                                uW              uW
+Setup WNS at SS                 +10.9 ps        +32.2 ps
+Hold WNS at FF                  +6.6 ps         +5.8 ps
+==============================  ==============  ==============
+
+Setup and hold are unchanged by the swap at both sizes within 0.02 ps. The
+macros' leakage, 97% of the block's, is the macro model's and stays.
+
+Input hold cells and pass-through stages
+----------------------------------------
+
+Hold cells by class of end after the ECO (``reports/5_eco_hold_classes.txt``),
+before the port reference was fixed (release 1.1's run 24 at 7, run 28 at 8)
+and in the final layouts (runs 37 and 38, whose ECO equals runs 34 and 35):
+
+===============================  =======  =======  =======  =======
+Class                            7 before 7 after  8 before 8 after
+===============================  =======  =======  =======  =======
+Input ports, ``fr_data``         394      425      591      291
+Input ports, ``rx_in``           197      203      550      405
+Other input ports                47       55       29       24
+Scan links                       88       83       132      264
+Other register to register       332      334      200      217
+Before a gate, not a register    1        1        36       6
+Total                            1,059    1,101    1,538    1,207
+===============================  =======  =======  =======  =======
+
+Worst stage slack of the pass-through at SS on our own extraction
+(``make bus_plan``). The figures before were measured on the ECO database
+with the constraints read ahead of the wires, those after on the leakage
+stage's database with the constraints read on them:
+
+=====================  ========  ========  ========  ========
+Stage                  7 before  7 after   8 before  8 after
+=====================  ========  ========  ========  ========
+``rx_in`` to stage 1   66.1      60.7      8.7       33.6
+Stage 1 to stage 2     103.6     88.4      66.7      88.6
+Stage 2 to ``rx_out``  71.9      90.6      107.4     123.5
+=====================  ========  ========  ========  ========
