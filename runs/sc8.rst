@@ -379,6 +379,10 @@ Left for closure
   built or checked, and the outline at 8 has no goal in the locked limits
   yet.
 
+Each of these items was closed for release 2.0. The record of that work is
+``closure_sc8.rst``, with the swap test in ``rtl_freeze.rst`` and the views
+in ``views.rst``.
+
 Runs
 ----
 
