@@ -99,7 +99,8 @@ Serious findings
      - At such a swap the packer pads its partial word and writes it. The
        ``drained`` bit shows when packer and queue are empty.
      - Bench run 'swap': all slots of a subcarrier removed mid-word, then
-       mapped again.
+       mapped again, and every subcarrier emptied at every fill level of
+       its packer, right behind a full word too.
    * - R7
      - The broadcast of 20 x 35 bits carried no enable, so unmapped tokens
        arrived as subcarrier 0 and displaced that subcarrier's payload.

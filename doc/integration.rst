@@ -28,23 +28,24 @@ The block is built in two sizes from the same RTL, constraints and flow:
      - ``scd_top_sc8``
      - ``build/scd_top_sc8/``
      - 32
-     - Release 2.0 block, not signed off (below)
+     - Release 2.0, signed off (run 37)
    * - 7
      - ``scd_top``
      - ``build/scd_top/``
      - 28
-     - Release 1.1, signed off
+     - Releases 1.0 and 1.1, signed off again on the 2.0 commit (run 38)
 
 This guide describes the block at 8 subcarriers. The block at 7 is the same
 design with one queue group, one subcarrier port group and four macros
 fewer, and its figures are given beside those at 8 where they differ. The
-ID register reads 0x5CD1_0008 at 8 and 0x5CD1_0007 at 7. Make selects the
-size with ``CONFIG=scd_top_sc8``, and without it builds the block at 7.
+ID register reads 0x5CD1_0008 at 8 and 0x5CD1_0007 at 7. Make builds the
+block at 8 by default, and the block at 7 with ``CONFIG=scd_top``.
 
-Figures of the layout at 8 are from run 28 and its sign-off run 32 (run
-record "Eight subcarriers: first layout and sign-off", ``runs/sc8.rst``),
-those at 7 from runs 24 to 27 (release 1.1), and those of the views from
-run 36 (run record "Hand-off views", ``runs/views.rst``). The SRAM macro has
+Figures of the block at 8 are from run 37, the whole sign-off of release
+2.0 (run record "Release 2.0", ``runs/release-2.0.rst``), and those at 7
+from run 38, the release run of the same commit at 7. The views are those
+that ``make views`` writes from these layouts (run record "Hand-off
+views", ``runs/views.rst``). The SRAM macro has
 a typical-only, abstract model, so every figure on a path into or out of a
 macro, the power and the IR drop are estimates.
 
@@ -160,20 +161,19 @@ that:
   block, and gives every port its source's budget plus the mean arrival of
   its corner, with the same clocks, uncertainties, case values and bounds.
 
-At 8 the read-back passed on the views of run 36 (the layout of run 28).
+At 8 the read-back passed on the views of the released layout (run 37).
 Its worst margins, from the mean arrival, were:
 
 =======  ================================  ================================
 Corner   Setup (ps, port)                  Hold (ps, port)
 =======  ================================  ================================
-SS       16.8 (``rx_in_data[364]``)        20.0 (``cfg_wdata[14]``)
-TT       124.1 (``rx_in_data[364]``)       8.9 (``cfg_wdata[14]``)
-FF       not timed                         5.7 (``cfg_wdata[14]``)
+SS       38.6 (``scan_out[7]``)            21.4 (``cfg_wdata[15]``)
+TT       137.6 (``rx_in_data[381]``)       9.2 (``cfg_wdata[15]``)
+FF       not timed                         5.3 (``cfg_wdata[14]``)
 =======  ================================  ================================
 
 These margins come from the models on our own extraction. Sign-off times
-the flat layout on its own extraction and finds ``rx_in_data[364]`` 2.5 ps
-short at SS (run 32).
+the flat layout on its own extraction, with the results of run 37 below.
 
 
 Neighbours
@@ -200,7 +200,7 @@ At 8 the die is 383.184 x 174.690 um (2.19:1), with the core 2.16 um inside
 it on every side. The macro field sets the width at this size. At 7 the die
 is 341.712 x 172.800 um. The block at 8 has 2,900 signal pins, placed by
 ``flow/pins.tcl`` in the order of the data flow. The figures below are from
-the pin order of run 36, in die coordinates from the south-west corner.
+the pin order of run 37, in die coordinates from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -271,15 +271,15 @@ chip level budgets its share of the total separately. On the testbench's
 full-rate workload at TT the sign-off runs measured:
 
 =================  ===============  ===============
-Figure             8 (run 32)       7 (run 26)
+Figure             8 (run 37)       7 (run 38)
 =================  ===============  ===============
-Power at TT        274.9 mW         242.2 mW
-Static drop, VDD   2.40%            2.36%
-Static drop, VSS   2.50%            2.43%
+Power at TT        276.8 mW         242.1 mW
+Static drop, VDD   2.59%            2.36%
+Static drop, VSS   2.52%            2.40%
 =================  ===============  ===============
 
 All of these are estimates, because the macro's model states only its own
-Liberty power (216.7 mW of the 274.9 mW at 8) and its timing is typical
+Liberty power (216.7 mW of the 276.8 mW at 8) and its timing is typical
 only.
 
 
@@ -287,19 +287,19 @@ Bus plan
 --------
 
 Every bus longer than 100 um has its layers, stations, repeaters and worst
-stage slack at SS measured on the routed database. At 8 (run 28,
+stage slack at SS measured on the routed database. At 8 (run 37,
 ``runs/bus_plan_sc8.rst``):
 
 ===================  ========  ===========  ===================================  ==========
 Bus                  Bits      Longest bit  Main layers                          Worst slack
 ===================  ========  ===========  ===================================  ==========
-Pass-through         528       392.4 um     M6 over the macro field              8.7 ps
-Token broadcast      849       276.2 um     M4 and M6 in the north band          45.7 ps
-Packer to queue      8 x 258   161.2 um     M5 and M7 over the upper macros      93.7 ps
-Queue to builder     8 x 258   111.2 um     M5 and M7 over the lower macros      103.1 ps
-Frame strobe         1         330.9 um     M5 to M7                             199.9 ps
-Register port        50        337.1 um     M4 and M6 along the bands            34.8 ps
-Scan wiring          16        498.7 um     M2 to M7                             52.7 ps
+Pass-through         528       392.4 um     M6 over the macro field              33.6 ps
+Token broadcast      849       275.9 um     M4 and M6 in the north band          29.6 ps
+Packer to queue      8 x 258   159.7 um     M5 and M7 over the upper macros      81.7 ps
+Queue to builder     8 x 258   111.2 um     M5 and M7 over the lower macros      100.7 ps
+Frame strobe         1         330.9 um     M5 to M7                             157.2 ps
+Register port        50        337.1 um     M4 and M6 along the bands            36.9 ps
+Scan wiring          16        498.7 um     M2 to M7                             47.7 ps
 ===================  ========  ===========  ===================================  ==========
 
 ``rx_out_data`` and ``rx_out_side`` in cycle c+2 equal ``rx_in_data`` and
@@ -351,14 +351,14 @@ Clocks and resets
 
 In ``shift`` both clocks run at 10 ns. The budgets assume 22 ps of setup and
 8 ps of hold uncertainty on every clock. The mean clock arrival at the
-registers, from the clock pin with no driver (clock files of run 36), is:
+registers, from the clock pin with no driver (clock files of runs 37 and 38), is:
 
 =======  ===============  ===============  ===================  ===================
 Corner   ``clk`` at 8     ``clk`` at 7     ``cfg_clk`` at 8     ``cfg_clk`` at 7
 =======  ===============  ===============  ===================  ===================
-SS       300.2 ps         297.4 ps         111.8 ps             124.6 ps
-TT       224.6 ps         222.2 ps         85.2 ps              95.9 ps
-FF       181.6 ps         179.3 ps         69.7 ps              79.2 ps
+SS       342.3 ps         297.8 ps         112.8 ps             125.0 ps
+TT       255.0 ps         222.5 ps         87.8 ps              96.2 ps
+FF       205.0 ps         179.5 ps         73.4 ps              79.4 ps
 =======  ===============  ===============  ===================  ===================
 
 The registers on port paths sit within 17.7 ps of the mean at SS at 8
@@ -480,11 +480,9 @@ Open items
 
 These items affect integration and are not closed:
 
-* The block at 8 is not signed off. Its whole sign-off run (run 32) misses
-  setup at SS by 2.5 ps on one end, ``rx_in_data[364]`` into its stage 1
-  flop, where hold cells that the flow added at FF for its own port
-  reference take 108 ps of the path. Its views are provisional and will be
-  written again from the closed layout.
+* Hold at FF has 1.7 ps to spare at 8 on ``fr_data[81]`` (run 37). A
+  neighbour that launches the framer data earlier than the mean clock
+  arrival must add its own hold margin.
 * The SRAM macro has no layout in the kit and only a typical timing view, so
   every figure on a path into or out of a macro, the power and the IR drop
   are estimates.

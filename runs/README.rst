@@ -44,12 +44,18 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 34     closure_sc8.rst, placement at 8  eco          +10.9     0         +6.6         1 track     0      19,335
 35     closure_sc8.rst, flow at 7       eco          +32.2     0         +6.5         2 tracks    0      17,113
 36     views.rst, views at 7 and 8      views        n/a       n/a       n/a          n/a         n/a    n/a
+37     release-2.0.rst, whole run at 8  sign-off     +18.6     0         +1.7         n/a         0      19,335
+38     release-2.0.rst, release at 7    sign-off     +36.6     0         +3.6          n/a         0      17,113
+39     release-2.0.rst, release at 8    sign-off     +18.6     0         +1.7          n/a         0      19,335
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
-before any buffering. Runs 1 to 5 and 28 to 32 were at 8 subcarriers, run 36 at both sizes and the rest at 7, and runs 28 to 32 are of the configuration ``scd_top_sc8``. Runs
-7, 9, 12 to 16, 19 to 22, 24 and 28 are on our own extraction, runs 8, 10,
-11, 17, 18, 23, 25 to 27, 30 and 32 on sign-off's. Runs 19 to 21 start from the
+before any buffering. Runs 1 to 5, 28 to 34, 37 and 39 were at 8 subcarriers, run 36 at both
+sizes and the rest at 7, and runs 28 to 34, 37 and 39 are of the
+configuration ``scd_top_sc8``. Runs 7, 9, 12 to 16, 19 to 22, 24, 28 and 33
+to 35 are on our own extraction, runs 8, 10, 11, 17, 18, 23, 25 to 27, 30,
+32 and 37 to 39 on sign-off's. Runs 37 and 38 built the layouts of runs 34
+and 35 again, with the leakage stage, from clean checkouts. Runs 19 to 21 start from the
 placement of release 1.0. Overflow in runs 13 to 16 is the global route's total over the
 adjusted capacity, one track on each edge, which the detailed router
 cleared. Runs 14 to 16 each stand for several builds that the closure record
@@ -59,5 +65,6 @@ leaves out the macros unless marked. The bus plan of the routed design is in
 ``rtl_freeze.rst``, the hand-off views in ``views.rst``, the hold correlation
 in ``hold_correlation.rst``, release 1.0 in ``release-1.0.rst``, the hold
 buffers by class in ``hold_recovery.rst``, release 1.1 in
-``release-1.1.rst``, the block at 8 subcarriers in ``sc8.rst`` and the
-swap of SLVT cells to LVT after the ECO in ``leakage.rst``.
+``release-1.1.rst``, the block at 8 subcarriers in ``sc8.rst``, its
+closure in ``closure_sc8.rst``, the swap of SLVT cells to LVT after the ECO
+in ``leakage.rst`` and release 2.0 in ``release-2.0.rst``.

@@ -138,17 +138,17 @@ Hold cells by class of end after the ECO (``reports/5_eco_hold_classes.txt``),
 before the port reference was fixed (release 1.1's run 24 at 7, run 28 at 8)
 and in the final layouts (runs 37 and 38, whose ECO equals runs 34 and 35):
 
-===============================  =======  =======  =======  =======
-Class                            7 before 7 after  8 before 8 after
-===============================  =======  =======  =======  =======
-Input ports, ``fr_data``         394      425      591      291
-Input ports, ``rx_in``           197      203      550      405
-Other input ports                47       55       29       24
-Scan links                       88       83       132      264
-Other register to register       332      334      200      217
-Before a gate, not a register    1        1        36       6
-Total                            1,059    1,101    1,538    1,207
-===============================  =======  =======  =======  =======
+=================================  ========  ========  ========  ========
+Class                              7 before  7 after   8 before  8 after
+=================================  ========  ========  ========  ========
+Input ports, ``fr_data``           394       425       591       291
+Input ports, ``rx_in``             197       203       550       405
+Other input ports                  47        55        29        24
+Scan links                         88        83        132       264
+Other register to register         332       334       200       217
+Before a gate, not a register      1         1         36        6
+Total                              1,059     1,101     1,538     1,207
+=================================  ========  ========  ========  ========
 
 Worst stage slack of the pass-through at SS on our own extraction
 (``make bus_plan``). The figures before were measured on the ECO database
