@@ -442,3 +442,8 @@ Not checked: no chip-level flow read the GDS, the netlist, the SPEF or the
 new SDCs, and the SDCs were not timed through the models, only compared with
 their sources. Every figure on a path into or out of an SRAM macro rests on
 its typical-only view and is an estimate.
+
+The committed views of both sizes were then written again from the layouts
+of release 2.0 (runs 37 and 38), with unchanged pin orders, and read back
+the same way. The rebuilt check passed 8 of 8 items at both sizes in the
+whole runs 37, 38 and 39.
