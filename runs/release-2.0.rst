@@ -4,7 +4,7 @@ Release 2.0
 Release 2.0 of Carberry-SCD is the block at 8 subcarriers, ``scd_top_sc8``,
 the size that the specification plans, with 32 SRAM macros on the outline
 fixed at its first layout (383.184 x 174.690 um). The tag ``v2.0`` is on
-the commit that adds this record. Its design, constraints and flow are
+the last commit of the release records. Its design, constraints and flow are
 those of commit ``0be2928``, which runs 37 and 38 built and signed off from
 clean checkouts. The commits after it change only documents and records,
 among them the figures that run 37 wrote into ``signoff.csv``. The block at
