@@ -131,6 +131,20 @@ check_views: views
 	$(call run_layout,scripts/check_view_timing.tcl,check_view_timing)
 	@grep -h '^views:' $(LOGS)/check_views.log $(LOGS)/check_view_timing.log
 
+# The views as a chip reads them: flat timing of the netlist, SPEF and each
+# mode's SDC under a chip top of one instance, one corner and mode a
+# session, and the GDS placed in a chip top against the abstract
+FLAT_CORNERS := SS TT FF
+FLAT_MODES := func shift
+PYTHON_EXE ?= python3
+
+.PHONY: check_flat
+check_flat: views
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
+		$(call run_layout,scripts/check_flat.tcl,check_flat_$(mode)_$(corner));))
+	@grep -h '^flat:' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(LOGS)/check_flat_$(mode)_$(corner).log))
+	$(PYTHON_EXE) scripts/check_flat_gds.py $(VIEWS) --work $(RESULTS)/checks/flat
+
 # Picture of the finished layout for the README (runs/layout.png), with the
 # regions of the floorplan in colour over the dimmed standard cells
 picture: finish
@@ -197,7 +211,7 @@ SIGNOFF_RECORD := $(if $(RELEASE),--release,--record)
 # layout that is not yet closed still gets its whole run.
 signoff: finish views
 	status=0; \
-	$(MAKE) -k check_floorplan scan_sim reset_sim check_views test_views || status=1; \
+	$(MAKE) -k check_floorplan scan_sim reset_sim check_views test_views check_flat || status=1; \
 	$(call own_check,check_bus_plan$(CONFIG_SUFFIX),$(MAKE) check_bus_plan) || status=1; \
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
@@ -306,6 +320,14 @@ test_views: views
 	$(call view_timing_case,views_func_mean_left_out,$(VIEWS)/scd_top_func_SS.sdc,VIEW_SDC_FUNC_SS,func,$(VIEWS),FAIL func SS: rx_in_data[7]: max delay 407.000)
 	$(call view_timing_case,views_shift_port_renamed,$(VIEWS)/scd_top_shift_SS.sdc,VIEW_SDC_SHIFT_SS,shift,$(VIEWS),sc_request[0])
 	$(call view_timing_case,views_shift_case_flipped,$(VIEWS)/scd_top_shift_SS.sdc,VIEW_SDC_SHIFT_SS,shift,$(VIEWS),FAIL shift SS: case scan_en is 0)
+	sed -f tests/cases/flat_spef_net_renamed.sed $(VIEWS)/scd_top.spef > $(RESULTS)/checks/flat_spef_net_renamed.spef \
+		&& ! FLAT_SPEF=$(RESULTS)/checks/flat_spef_net_renamed.spef FLAT_MODE=func FLAT_CORNER=SS \
+		$(call run_layout,scripts/check_flat.tcl,flat_spef_net_renamed) \
+		&& grep -q 'FAIL flat func SS: 1 drivers lack parasitics' $(LOGS)/flat_spef_net_renamed.log
+	sed -f tests/cases/views_pin_swapped.sed $(VIEWS)/scd_top.lef > $(RESULTS)/checks/flat_pin_swapped.lef \
+		&& ! $(PYTHON_EXE) scripts/check_flat_gds.py $(VIEWS) --lef $(RESULTS)/checks/flat_pin_swapped.lef \
+		--work $(RESULTS)/checks/flat_pin_swapped > $(RESULTS)/checks/flat_pin_swapped.txt \
+		&& grep -qF 'FAIL gds: fr_data[0]: no label fr_data[0]' $(RESULTS)/checks/flat_pin_swapped.txt
 
 clean:
 	rm -rf $(RESULTS) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
