@@ -176,6 +176,32 @@ These margins come from the models on our own extraction. Sign-off times
 the flat layout on its own extraction, with the results of run 37 below.
 
 
+Flat read of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check_flat`` reads the netlist, the SPEF and each mode's SDC of the
+views under a top of one instance, one corner and mode at a time, as a chip
+that times the block flat would (``runs/flat_read.rst``). It also places
+the GDS in a chip top and checks its size, macros and every signal pin's
+shape and label against the abstract. Two points from it concern the chip
+team:
+
+* The chip's SPEF must hold its own wires to the block's pins. Without
+  them the timer takes each port net of the block as only partly annotated
+  and drops the block's wire delay on it (12 ps on ``fr_data[81]`` at FF).
+* Hold at the framer inputs reads about 10 ps better from the views than
+  in sign-off (``fr_data[81]`` at FF: +12.3 ps flat, +1.7 ps in sign-off).
+  Of that, 4.5 ps is the driving cell that sign-off puts on ``clk`` and
+  the views leave to the chip's tree, and the rest is the difference
+  between our extraction and sign-off's. A chip that times the views
+  should keep 11 ps of hold margin at FF on the block's inputs, or check
+  those ports against their budgets, which sign-off met.
+
+At 8 every session passed, with hold at FF of +6.6 ps inside the block,
++9.5 ps at the inputs and +22.2 ps at the outputs, and setup at SS of
++10.9 ps inside the block (run 40).
+
+
 Neighbours
 ----------
 
@@ -486,8 +512,10 @@ These items affect integration and are not closed:
 * The SRAM macro has no layout in the kit and only a typical timing view, so
   every figure on a path into or out of a macro, the power and the IR drop
   are estimates.
-* No chip-level flow has read the GDS, the netlist or the SPEF. The models
-  and SDCs were read only in the one-instance top of ``make check_views``.
+* The views were read only in a top of one instance (``make check_views``
+  and ``make check_flat``). No chip with its own clock tree, neighbours and
+  wires has timed them, and no DRC or LVS has run on a chip that holds the
+  block's GDS.
 * The SDC's delays count from the mean arrival at the registers. A chip
   that places a neighbour's registers at another point of the clock tree
   must move the budgets by the difference itself.

@@ -47,24 +47,29 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 37     release-2.0.rst, whole run at 8  sign-off     +18.6     0         +1.7         n/a         0      19,335
 38     release-2.0.rst, release at 7    sign-off     +36.6     0         +3.6          n/a         0      17,113
 39     release-2.0.rst, release at 8    sign-off     +18.6     0         +1.7          n/a         0      19,335
+40     flat_read.rst, views read flat   views        +10.9     n/a       +6.6 FF       n/a         n/a    n/a
+41     release-2.0.rst, clean, at 8     sign-off     +18.6     0         +1.7          n/a         0      19,335
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
-before any buffering. Runs 1 to 5, 28 to 34, 37 and 39 were at 8 subcarriers, run 36 at both
-sizes and the rest at 7, and runs 28 to 34, 37 and 39 are of the
-configuration ``scd_top_sc8``. Runs 7, 9, 12 to 16, 19 to 22, 24, 28 and 33
-to 35 are on our own extraction, runs 8, 10, 11, 17, 18, 23, 25 to 27, 30,
-32 and 37 to 39 on sign-off's. Runs 37 and 38 built the layouts of runs 34
-and 35 again, with the leakage stage, from clean checkouts. Runs 19 to 21 start from the
-placement of release 1.0. Overflow in runs 13 to 16 is the global route's total over the
-adjusted capacity, one track on each edge, which the detailed router
-cleared. Runs 14 to 16 each stand for several builds that the closure record
-lists; the row gives the last. Cell area
-leaves out the macros unless marked. The bus plan of the routed design is in
-``bus_plan.rst``, the freeze of the RTL and its surviving mutant in
-``rtl_freeze.rst``, the hand-off views in ``views.rst``, the hold correlation
-in ``hold_correlation.rst``, release 1.0 in ``release-1.0.rst``, the hold
-buffers by class in ``hold_recovery.rst``, release 1.1 in
-``release-1.1.rst``, the block at 8 subcarriers in ``sc8.rst``, its
-closure in ``closure_sc8.rst``, the swap of SLVT cells to LVT after the ECO
-in ``leakage.rst`` and release 2.0 in ``release-2.0.rst``.
+before any buffering. Runs 1 to 5, 28 to 34, 37, 39 and 41 were at 8
+subcarriers, runs 36 and 40 at both sizes and the rest at 7, and runs 28 to
+34, 37, 39 and 41 are of the configuration ``scd_top_sc8``. Runs 7, 9, 12 to
+16, 19 to 22, 24, 28, 33 to 35 and 40 are on our own extraction, runs 8, 10,
+11, 17, 18, 23, 25 to 27, 30, 32, 37 to 39 and 41 on sign-off's. Runs 37 and
+38 built the layouts of runs 34 and 35 again, with the leakage stage, from
+clean checkouts. Runs 19 to 21 start from the placement of release 1.0.
+Overflow in runs 13 to 16 is the global route's total over the adjusted
+capacity, one track on each edge, which the detailed router cleared. Runs 14
+to 16 each stand for several builds that the closure record lists; the row
+gives the last. Cell area leaves out the macros unless marked. The bus plan
+of the routed design is in ``bus_plan.rst``, the freeze of the RTL and its
+surviving mutant in ``rtl_freeze.rst``, the hand-off views in ``views.rst``,
+the hold correlation in ``hold_correlation.rst``, release 1.0 in
+``release-1.0.rst``, the hold buffers by class in ``hold_recovery.rst``,
+release 1.1 in ``release-1.1.rst``, the block at 8 subcarriers in
+``sc8.rst``, its closure in ``closure_sc8.rst``, the swap of SLVT cells to
+LVT after the ECO in ``leakage.rst``, release 2.0 in ``release-2.0.rst`` and
+the flat read of the views in a chip top in ``flat_read.rst``. Run 40 is at
+both sizes and gives the figures at 8, in func mode on the views' netlist
+and SPEF, with hold at FF inside the block.

@@ -88,6 +88,25 @@ from ``8d4ba03`` only in records, in a fresh clone with an empty HOME, in
 29 minutes beside runs 38 and 39. It ran both sizes, with the mutant check
 at 8 too.
 
+Run 41
+------
+
+After the release, ``make check_flat`` was added to ``make signoff``: the
+views' netlist, SPEF, SDCs and GDS read in a chip top of one instance
+(``flat_read.rst``). A fresh clone of commit ``82e7743``, which adds it,
+ran ``make signoff RELEASE=1`` with an empty build folder, where the lock
+check reaches the locked limits. The flow rebuilt the block from RTL to
+GDS, and its final DEF was byte for byte that of the working build, the
+layout of runs 37 and 39. The project's checks passed, the flat read
+included, and the sign-off command took 77 minutes beside CI and gave::
+
+    SIGNOFF PASS scd_top_sc8: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+The record check found all 19 figures within their bounds of run 37's row.
+CI passed on commit ``aad4bab`` in a fresh clone with an empty HOME, in 29
+minutes beside run 41.
+
 Main figures
 ------------
 
@@ -153,5 +172,8 @@ What stays open
   against 640, which no check holds.
 - One clock-gate mutant survives at each size, since no allowed input can
   show it.
-- No chip-level flow has read the GDS, netlist, SPEF or SDCs.
+- The views were read only in a chip top of one instance, by ``make
+  check_views`` and ``make check_flat``. No chip with its own clock tree
+  and wires has timed them. Read flat, hold at the framer inputs is about
+  10 ps better than in sign-off (``flat_read.rst``).
 
