@@ -44,7 +44,7 @@ if {$north_row eq {} || $south_row eq {}} {
 
 set band_patterns {
   north {u_input.bcast_* g_sc*.u_steer.* g_sc*.u_pack.wr_* u_strobe.pin_strobe* u_strobe.boundary*}
-  south {g_sc*.u_queue.g_entry* u_strobe.leaf*}
+  south {g_sc*.u_queue.g_entry* u_strobe.leaf* u_regs.answer_*}
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set north_edge $north_row

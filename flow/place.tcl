@@ -17,6 +17,10 @@ source flow/channel_registers.tcl
 source flow/band_stations.tcl
 source flow/scan_stitch.tcl
 
+# Spares join after the chains, so they stay off them. They are held in
+# place while the logic is placed around them, and legalized with it.
+source flow/spares.tcl
+
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -incremental -density $placement_density
 foreach register $band_registers {
@@ -27,6 +31,9 @@ foreach register $band_registers {
 source flow/band_stations.tcl
 foreach register $band_registers {
   $register setPlacementStatus PLACED
+}
+foreach inst $spare_insts {
+  $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 repair_design

@@ -623,7 +623,8 @@ def read_chain_report(report):
 
 def check_chains(design, masters, report):
     netlist = Netlist(design, masters)
-    flops = {name for name, inst in netlist.components.items() if re.match(r"(SDF|DFF|DHL|DLL)", inst["master"])}
+    flops = {name for name, inst in netlist.components.items()
+             if re.match(r"(SDF|DFF|DHL|DLL)", inst["master"]) and not is_spare(name)}
     plain = sorted(name for name in flops if not netlist.master(name).startswith("SDF"))
     check("every register a scan flop", not plain, f"{len(flops)} registers, {len(plain)} without scan {plain[:2]}")
 
@@ -657,6 +658,116 @@ def check_chains(design, masters, report):
     check("chain report agrees with the layout", not differ, differ[0] if differ else f"{len(listed)} chains")
     inverted = [str(number) for number, chain in enumerate(chains) if chain["inversions"] % 2]
     note("chains whose scan_out is the inverse of scan_in", " ".join(inverted) or "none")
+    return netlist, owner_of
+
+
+# Spare cells
+
+SPARE_UNIT = {"NAND2x1": 6, "NOR2x1": 6, "INVx1": 6, "BUFx2": 4, "BUFx4": 4, "AOI22x1": 4,
+              "OAI22x1": 4, "XOR2x1": 4, "AO22x1": 4, "SDFHx1": 4, "TIELOx1": 2}
+SPARE_COLUMNS = 3
+SPARE_REGISTER_UNITS = 2
+FENCE_WIDTH = 12.0
+
+
+def is_spare(name):
+    return name.replace("\\", "").startswith("spare_")
+
+
+def spare_clusters():
+    clusters = {f"{band}{subcarrier}": 1 for band in ("north", "south") for subcarrier in range(SUBCARRIERS)}
+    clusters.update({f"{side}{index}": 1 for side in ("east", "west") for index in range(SPARE_COLUMNS)})
+    clusters["regs"] = SPARE_REGISTER_UNITS
+    return clusters
+
+
+def check_spares(design, masters, field, netlist, owner_of):
+    dbu = design["dbu"]
+    core = core_box(design)
+    spares = {}
+    for name, inst in design["components"].items():
+        if is_spare(name):
+            cluster = name.replace("\\", "").split("_")[1]
+            spares.setdefault(cluster, []).append(name)
+    expected = spare_clusters()
+    check("spare clusters", set(spares) == set(expected),
+          f"{len(spares)} clusters, {sum(map(len, spares.values()))} cells "
+          f"(expected {len(expected)} clusters, {sum(expected.values()) * sum(SPARE_UNIT.values())} cells)")
+
+    # Mix of each cluster, all LVT
+    wrong_mix = []
+    for cluster, units in expected.items():
+        counts = {}
+        for name in spares.get(cluster, []):
+            kind, _, flavour = design["components"][name]["master"].rpartition("_")
+            kind = kind.replace("_ASAP7_75t", "")
+            key = kind if flavour == "L" else f"{kind}_{flavour}"
+            counts[key] = counts.get(key, 0) + 1
+        if counts != {kind: units * count for kind, count in SPARE_UNIT.items()}:
+            wrong_mix.append(f"{cluster} {counts}")
+    check("spare mix, LVT", not wrong_mix, wrong_mix[0] if wrong_mix else f"{sum(SPARE_UNIT.values())} cells a unit")
+
+    # Each cluster inside its region
+    misplaced = []
+    band_y0, band_y1 = field["field"] if field else (None, None)
+    for cluster, names in spares.items():
+        places = [design["components"][name]["place"] for name in names]
+        if None in places or field is None:
+            misplaced.append(f"{cluster} unplaced")
+            continue
+        x = sum(place[0] for place in places) / len(places) / dbu
+        y = sum(place[1] for place in places) / len(places) / dbu
+        region = re.fullmatch(r"(north|south|east|west|regs)(\d*)", cluster)
+        kind, number = region.groups() if region else ("", "")
+        inside = False
+        if kind in ("north", "south") and int(number) < len(field["groups"]):
+            west, east = field["groups"][int(number)]
+            inside = west <= x <= east and (y >= band_y1 if kind == "north" else y <= band_y0)
+        elif kind == "east":
+            inside = x >= core[2] - FENCE_WIDTH and band_y0 <= y <= band_y1
+        elif kind == "west":
+            inside = x <= core[0] + FENCE_WIDTH and band_y0 <= y <= band_y1
+        elif kind == "regs":
+            inside = y <= band_y0
+        if not inside:
+            misplaced.append(f"{cluster} at {x:.1f} {y:.1f} um")
+    check("spare clusters in their regions", not misplaced,
+          misplaced[0] if misplaced else "north and south bands, pass-through columns, register port")
+
+    # Inputs on the cluster's own ties, outputs open
+    untied = []
+    driven = []
+    for cluster, names in spares.items():
+        ties = {netlist.pin_net.get((name, "L")) for name in names if netlist.master(name).startswith("TIELO")}
+        ties.discard(None)
+        for name in names:
+            master = netlist.master(name)
+            for pin_name, pin in masters[master]["pins"].items():
+                if pin["use"] != "SIGNAL":
+                    continue
+                net_name = netlist.pin_net.get((name, pin_name))
+                if pin["direction"] == "OUTPUT":
+                    if master.startswith("TIELO"):
+                        strangers = [owner for owner, _ in netlist.nets.get(net_name, {"connections": []})["connections"]
+                                     if owner not in names]
+                        if net_name is None or strangers:
+                            untied.append(f"{name}: tie net reaches {strangers[:1] or 'nothing'}")
+                    elif net_name is not None and len(netlist.nets[net_name]["connections"]) > 1:
+                        driven.append(f"{name}/{pin_name}")
+                elif pin_name == "CLK":
+                    continue
+                elif net_name not in ties:
+                    untied.append(f"{name}/{pin_name} on {net_name}")
+    check("spare inputs on their cluster's ties", not untied, untied[0] if untied else "every input")
+    check("spare outputs open", not driven, driven[0] if driven else "every output")
+
+    # Spare flops off the chains, on the clk tree
+    flops = [name for names in spares.values() for name in names if netlist.master(name).startswith("SDF")]
+    chained = [name for name in flops if name in owner_of]
+    clocks = {netlist.clock_port(netlist.pin_net[(name, "CLK")]) if (name, "CLK") in netlist.pin_net else None
+              for name in flops}
+    check("spare flops on no chain", not chained, chained[0] if chained else f"{len(flops)} flops")
+    check("spare flops clocked by clk", clocks == {"clk"}, f"clocks {sorted(map(str, clocks))}")
 
 
 def lef_paths(platform):
@@ -692,7 +803,8 @@ def main():
         field = check_macros(placed, masters)
         check_pins(placed, field)
         check_layers(placed, arguments.flow)
-        check_chains(placed, masters, arguments.chains)
+        netlist, owner_of = check_chains(placed, masters, arguments.chains)
+        check_spares(placed, masters, field, netlist, owner_of)
     except (ParseError, ValueError, IndexError, KeyError) as error:
         check("inputs readable", False, f"{type(error).__name__}: {error}")
     print(f"{'FAIL' if failures else 'PASS'} floorplan and scan targets: {failures} failing checks")

@@ -29,6 +29,10 @@ def route_high(text):
                   r"\1+ USE SIGNAL + ROUTED M8 ( 10000 10000 ) ( 20000 10000 ) ;", text, count=1)
 
 
+def untie_spare(text):
+    return re.sub(r"(\n\s*- spare_north0_tie0_net \( spare_north0_tie0 L \)) \( [^ ()]+ [^ ()]+ \)", r"\1", text, count=1)
+
+
 def garble(text):
     return text.replace("\nEND COMPONENTS", "\n    component without a dash ;\nEND COMPONENTS", 1)
 
@@ -38,6 +42,7 @@ CASES = [
     ("pin moved to the north edge", move_pin, "subcarrier ports together on the south edge"),
     ("scan connection removed", break_chain, "16 chains from scan_in[k] to scan_out[k]"),
     ("wire on M8", route_high, "signal pins and wires at or below M7"),
+    ("spare input untied", untie_spare, "spare inputs on their cluster's ties"),
     ("unreadable component", garble, "inputs readable"),
 ]
 
