@@ -2,6 +2,10 @@
 module scd_tb;
   import scd_model_pkg::*;
 
+  // Metal revision 0 in ID bits 15:8
+  localparam logic [31:0] EXPECTED_ID = 32'h5CD1_0000 + SUBCARRIERS;
+  localparam logic [7:0] ALL_SUBCARRIERS = 8'((1 << SUBCARRIERS) - 1);
+
   // Clocks
   localparam real SLOW_PERIOD_NS = 2.5;
   real period_ns;
@@ -792,6 +796,18 @@ module scd_tb;
       read_subcarrier(s);
   endtask
 
+  // marker_missed of every subcarrier through SC_STATUS, then the STATUS summary.
+  // Metal revision 0 keeps STATUS bits 15:8 at 0 whatever marker_missed holds.
+  task automatic check_summary(logic [7:0] missed);
+    logic [31:0] rdata;
+    logic [7:0] summary = 8'h0;
+    for (int s = 0; s < SUBCARRIERS; s++)
+      cfg_read_expect(sc_status_addr(s), 32'(missed[s]), 32'h1);
+    cfg_read(ADDR_STATUS, rdata);
+    if (rdata[15:8] !== summary)
+      fail($sformatf("STATUS bits 15:8 read %b with marker_missed %b, expected %b", rdata[15:8], missed, summary));
+  endtask
+
   // Common start of every run
   task automatic start_run();
     logic [31:0] id;
@@ -815,10 +831,11 @@ module scd_tb;
     clear_bench_map();
     initial_reset();
 
-    // A bench built for another size stops here
+    // A bench built for another size or metal revision stops here
     cfg_read_unchecked(ADDR_ID, id);
-    if (id !== ID_VALUE) begin
-      fail($sformatf("ID reads %h, so the design has %0d subcarriers and the bench %0d", id, id[3:0], SUBCARRIERS));
+    if (id !== EXPECTED_ID) begin
+      fail($sformatf("ID reads %h, so the design has %0d subcarriers and metal revision %0d, and the bench expects %h",
+                     id, id[7:0], id[15:8], EXPECTED_ID));
       finish_run();
     end
   endtask

@@ -284,8 +284,10 @@ task automatic test_frames();
     @(negedge clk);
   cfg_read_expect(ADDR_FRAME_CYCLES, 32'(gaps[gaps.size() - 1]));
   cfg_read_expect(sc_status_addr(late), 32'h5, 32'h5);
+  check_summary(8'(1 << late | 1 << skipping));
   cfg_write(sc_status_addr(late), 32'h1);
   cfg_read_expect(sc_status_addr(late), 32'h4, 32'h5);
+  check_summary(8'(1 << skipping));
 
   // Skipped boundary, then fill words until the next one
   skip_next_boundary[skipping] = 1;
@@ -294,6 +296,7 @@ task automatic test_frames();
   cfg_read_expect(sc_status_addr(skipping), 32'h1, 32'h5);
   cfg_write(sc_status_addr(skipping), 32'h1);
   cfg_read_expect(sc_status_addr(skipping), 32'h0, 32'h5);
+  check_summary(8'h0);
   strobe_in(6);
   wait_cycles(40);
   cfg_read_expect(sc_status_addr(skipping), 32'h4, 32'h5);
@@ -501,7 +504,7 @@ task automatic test_registers();
     unmapped.push_back(sc_status_addr(SUBCARRIERS) + 16'(k));
 
   // Reset values
-  cfg_read_expect(ADDR_ID, ID_VALUE);
+  cfg_read_expect(ADDR_ID, EXPECTED_ID);
   cfg_read_expect(ADDR_STATUS, 32'h1);
   cfg_read_expect(ADDR_SWAP, 32'h0);
   cfg_read_expect(ADDR_COMMIT, 32'h0);
@@ -528,7 +531,7 @@ task automatic test_registers();
   end
   foreach (read_only[i])
     cfg_write(read_only[i], 32'h0000_0155, 1);
-  cfg_read_expect(ADDR_ID, ID_VALUE);
+  cfg_read_expect(ADDR_ID, EXPECTED_ID);
 
   // Status write-one-to-clear
   cfg_write(ADDR_STATUS, 32'hFFFF_FFFE);
@@ -614,6 +617,9 @@ task automatic test_registers();
   cfg_write(ADDR_PILOT_SPACING, 32'h3);
   cfg_read_expect(ADDR_PILOT_SPACING, 32'h3);
 
+  // Every modulator is idle, so that strobe set marker_missed everywhere
+  check_summary(ALL_SUBCARRIERS);
+
   // Counters: a write of any value clears
   request_mode[0] = REQUEST_PERIODIC;
   request_period[0] = 3;
@@ -629,6 +635,9 @@ task automatic test_registers();
   cfg_read_expect(sc_status_addr(0), 32'h1, 32'h1);
   cfg_write(sc_status_addr(0), 32'h1);
   cfg_read_expect(sc_status_addr(0), 32'h0, 32'h1);
+  check_summary(ALL_SUBCARRIERS & ~8'h1);
+  cfg_write(ADDR_STATUS, 32'h0000_FF00);
+  check_summary(ALL_SUBCARRIERS & ~8'h1);
 
   // Every queue overflows with its modulator idle, then each counter is cleared alone
   for (int i = 0; i < SLOTS; i++)
@@ -862,7 +871,7 @@ task automatic test_core_reset();
   wait_cycles(8);
   cfg_read(ADDR_ID, rdata, 1);
   wait_background();
-  cfg_read_expect(ADDR_ID, ID_VALUE);
+  cfg_read_expect(ADDR_ID, EXPECTED_ID);
 
   // Tokens ahead of the first calendar flag after reset are dropped
   valid_percent = 0;
@@ -1014,7 +1023,7 @@ task automatic test_cfg_reset();
   $display("reads answered in cycle A + 1 of a register-port reset: %0d", cfg_late_acks);
   if (cfg_late_acks == 0)
     fail("no read in flight was answered in cycle A + 1 of a register-port reset");
-  cfg_read_expect(ADDR_ID, ID_VALUE);
+  cfg_read_expect(ADDR_ID, EXPECTED_ID);
 
   // A write held only while the port is in reset is never taken
   cfg_ghost.write = 1;
