@@ -48,14 +48,15 @@ export DESIGN DESIGN_FILE THREADS RTL_INCLUDES RTL_DEFINES RESULTS PLATFORM_DIR 
 include tools/make.mk
 
 .PHONY: all synth floorplan place cts route eco leakage finish views picture ci early equiv signoff clean FORCE \
-	check_floorplan scan_sim reset_sim bench_size test_checks gates bus_plan check_bus_plan hold_correlation hold_classes sram_clock slvt_slack
+	check_floorplan scan_sim reset_sim bench_size test_checks gates bus_plan check_bus_plan hold_correlation hold_classes sram_clock slvt_slack \
+	eco_source
 FORCE:
 
 all: finish
 
 # A stage's hash file is rewritten only when the content of its inputs or
 # settings changes, so a new date alone never redoes a stage.
-refresh_hash = mkdir -p $(HASHES); \
+refresh_hash = mkdir -p $(dir $(1)); \
 	{ echo '$(strip $(2))'; sha256sum $(3); } | sha256sum > $(1).new; \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
@@ -328,6 +329,43 @@ test_views: views
 		&& ! $(PYTHON_EXE) scripts/check_flat_gds.py $(VIEWS) --lef $(RESULTS)/checks/flat_pin_swapped.lef \
 		--work $(RESULTS)/checks/flat_pin_swapped > $(RESULTS)/checks/flat_pin_swapped.txt \
 		&& grep -qF 'FAIL gds: fr_data[0]: no label fr_data[0]' $(RESULTS)/checks/flat_pin_swapped.txt
+
+# Functional ECO on the block at 8: a copy of the sources with the change's
+# patches applied in a fixed order, for its design file. The RTL and model
+# patches must exist, the testbench patch may not. The copy is built beside
+# the folder and moved into place only when every patch applied cleanly.
+ECO := status_summary
+ECO_RESULTS := build/scd_top_sc8_$(ECO)
+ECO_SOURCE := $(ECO_RESULTS)/source
+ECO_PARTS := rtl model tb
+ECO_COPIED := rtl model tb sim
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_INPUTS := $(sort $(wildcard $(addsuffix /*,$(ECO_COPIED)))) $(ECO_PATCHES)
+
+eco_source: $(ECO_SOURCE)/applied
+
+$(ECO_RESULTS)/hashes/source: FORCE
+	@$(call refresh_hash,$@,$(ECO_PARTS) $(ECO_COPIED) $(ECO_PATCHES),$(ECO_INPUTS))
+
+# Fuzz is 0 because a hunk that lands a few lines off in a register decode
+# still applies without it and gives the wrong logic.
+$(ECO_SOURCE)/applied: $(ECO_RESULTS)/hashes/source
+	for patch_file in $(filter-out $(foreach part,$(ECO_PARTS),eco/$(ECO)/$(part).patch),$(ECO_PATCHES)); do \
+		echo "$$patch_file: not one of the parts $(ECO_PARTS)" >&2; exit 1; done
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	cp -r $(ECO_COPIED) $(ECO_SOURCE).new/
+	for part in $(ECO_PARTS); do \
+		patch_file=eco/$(ECO)/$$part.patch; \
+		if [ ! -f $$patch_file ]; then \
+			[ $$part = tb ] && continue; \
+			echo "$$patch_file: missing" >&2; exit 1; \
+		fi; \
+		patch -p1 --forward --force --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+			-d $(ECO_SOURCE).new -i $(CURDIR)/$$patch_file || { echo "$$patch_file: does not apply" >&2; exit 1; }; \
+		echo $$patch_file >> $(ECO_SOURCE).new/applied; \
+	done
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
 
 clean:
 	rm -rf $(RESULTS) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early

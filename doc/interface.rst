@@ -607,7 +607,7 @@ the counter).
    * - 0x0000
      - ID
      - RO
-     - 0x5CD1_0000 + ``SUBCARRIERS``
+     - Block code, metal revision and size
    * - 0x0001
      - STATUS
      - W1C, RO
@@ -668,11 +668,54 @@ the counter).
 All other addresses are unmapped, including the per-subcarrier registers of
 s at or above ``SUBCARRIERS`` and MAP addresses with i above 159. For
 example, FILL_COUNT(3) is at 0x0132 and MAP(1, 45) at 0x112D, while
-SC_STATUS(7) at 0x0170 is unmapped at ``SUBCARRIERS`` = 7. The ID reads
-0x5CD1_0007 at that size.
+SC_STATUS(7) at 0x0170 is unmapped at ``SUBCARRIERS`` = 7.
 
 The reset values below are those after a core reset. A register-port reset
 alone changes no register.
+
+ID (0x0000)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 10 60
+
+   * - Bits
+     - Field
+     - Access
+     - Value
+   * - 7:0
+     - ``SUBCARRIERS``
+     - RO
+     - Number of subcarriers, 4 to 8
+   * - 15:8
+     - metal revision
+     - RO
+     - 0 or 1, see below
+   * - 31:16
+     - block code
+     - RO
+     - 0x5CD1
+
+The metal revision tells software which register behaviour the block has.
+Revision 1 changes only the metal and via layers of revision 0, and the two
+revisions differ only in the ID and in STATUS bits 15:8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Revision
+     - ID
+     - STATUS bits 15:8
+   * - 0
+     - 0x5CD1_0000 + ``SUBCARRIERS``
+     - Read 0
+   * - 1
+     - 0x5CD1_0100 + ``SUBCARRIERS``
+     - Read ``marker_missed`` of subcarriers 0 to 7
+
+The block at 8 subcarriers is released in revision 1 and reads 0x5CD1_0108.
+The block at 7 stays in revision 0 and reads 0x5CD1_0007.
 
 STATUS (0x0001)
 
@@ -710,6 +753,18 @@ STATUS (0x0001)
      - RO
      - 0
      - A commit waits for the next boundary
+   * - 15:8
+     - ``marker_missed`` summary
+     - RO
+     - 0
+     - Revision 1: bit 8 + s is ``marker_missed`` of SC_STATUS(s), and 0
+       for s at or above ``SUBCARRIERS``. Revision 0: 0.
+
+In revision 1, STATUS bit 8 + s and SC_STATUS(s) bit 0 are the same bit.
+Software clears it only through SC_STATUS(s), and writes to STATUS bits 15:8
+are ignored. For example, at 8 subcarriers with ``core_reset_seen`` still set
+and subcarriers 2 and 5 having missed a boundary, STATUS reads 0x0000_2401 in
+revision 1 and 0x0000_0001 in revision 0.
 
 SWAP (0x0002). A write takes bit 0 as the bank wanted active. A read returns
 ``active_bank`` in bit 0 and ``swap_pending`` in bit 1.
