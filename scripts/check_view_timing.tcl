@@ -13,7 +13,8 @@ set clocks_dir [expr {[info exists ::env(VIEW_CLOCKS_DIR)] ? $::env(VIEW_CLOCKS_
 set work $::env(RESULTS)/checks/view_timing
 file mkdir $work
 
-# Mean clock arrival at the block's registers at one corner, from the views
+# Early, midway and late mean clock arrival at the block's registers at one
+# corner, from the views
 proc read_mean_arrivals {file} {
   if {![file exists $file]} {
     error "views: no mean clock arrival file $file"
@@ -24,10 +25,10 @@ proc read_mean_arrivals {file} {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
       continue
     }
-    if {![regexp {^(\S+) ([-0-9.]+)$} $line -> clock value]} {
+    if {![regexp {^(\S+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $line -> clock early midway late] || $early > $midway || $midway > $late} {
       error "views: unreadable line '$line' in $file"
     }
-    dict set means $clock $value
+    dict set means $clock [list $early $midway $late]
   }
   close $handle
   return $means
@@ -472,11 +473,12 @@ foreach corners $pairs {
 # Budgets at TT and FF
 # The functional budgets are timed at each corner as check_views.tcl times
 # them at SS, in a mode of its own: setup and hold at TT, hold at FF. Port
-# budgets count from the mean clock arrival at the block's registers, given
-# beside each model, plus the top's port driver on the clock, derated like
-# any other delay: late for input setup and output hold, early for output
-# setup and input hold. The reset bounds ignore clock latency, which the
-# model's arcs have already taken off, so they are not timed here.
+# budgets count from the mean clock arrival at the block's registers, whose
+# early and late values are given beside each model, plus the derated delay
+# of the top's port driver on the clock. Setup counts from the late arrival
+# and hold from the early one, at inputs and outputs alike. The reset bounds
+# ignore clock latency, which the model's arcs have already taken off, so
+# they are not timed here.
 set groups {
   framer {fr_data* fr_valid fr_cal_start frame_strobe}
   subcarrier_requests {sc_req*}
@@ -488,7 +490,6 @@ set groups {
   scan_inputs {scan_in*}
   scan_outputs {scan_out*}
 }
-set driver_latency [dict create]
 foreach {corner sides} {TT {setup hold} FF {hold}} {
   set_mode budgets_$corner
   define_scene budgets_$corner -mode budgets_$corner -liberty [dict get $libraries $corner]
@@ -520,12 +521,11 @@ foreach {corner sides} {TT {setup hold} FF {hold}} {
     if {![dict exists $clock_means $name]} {
       error "views: $clocks_file gives no mean arrival of $name"
     }
-    set mean [dict get $clock_means $name]
-    dict set driver_latency $corner $name [expr {($pin_early + $pin_late) / 2.0}]
-    set early [expr {($pin_early + $mean) * $early_derate}]
-    set late [expr {($pin_late + $mean) * $late_derate}]
+    lassign [dict get $clock_means $name] mean_early mean mean_late
+    set early [expr {$pin_early * $early_derate + $mean_early}]
+    set late [expr {$pin_late * $late_derate + $mean_late}]
     dict set arrivals $name [list $early $late]
-    puts [format "views: %s reaches the block's registers from %.1f to %.1f ps at %s, mean %.1f ps, derated %.1f to %.1f" \
+    puts [format "views: %s reaches the block's registers from %.1f to %.1f ps at %s, mean %.1f ps, early %.1f and late %.1f with the driver" \
       $name $first $last $corner $mean $early $late]
   }
   dict for {options value} [dict get $budgets derates] {
@@ -546,7 +546,7 @@ foreach {corner sides} {TT {setup hold} FF {hold}} {
       if {[dict get $budget direction] eq "input"} {
         set_input_delay -clock $clock -$limit [expr {$value + ($side eq "setup" ? $late : $early)}] $port
       } else {
-        set_output_delay -clock $clock -$limit [expr {$value - ($side eq "setup" ? $early : $late)}] $port
+        set_output_delay -clock $clock -$limit [expr {$value - ($side eq "setup" ? $late : $early)}] $port
       }
     }
   }
@@ -604,11 +604,11 @@ foreach {corner sides} {TT {setup hold} FF {hold}} {
 # Each mode's SDC at each corner is read by the timer in a mode of its own.
 # Its port delays must be plain delays on the block's clocks: each is the
 # budget of its source plus that corner's mean clock arrival at the block's
-# registers, derated late for input max and output min and early for input
-# min and output max. The mean is taken as the top sees it: the clock file
-# of the corner plus any latency that the SDC puts before the block's clock
-# pin. A delay that counts from a reference pin, and any other pin that the
-# SDC names, fails the check, because no top has the block's internal pins.
+# registers, late for every max delay and early for every min delay. The
+# arrival is taken as the top sees it: the clock file of the corner plus any
+# latency that the SDC puts before the block's clock pin. A delay that
+# counts from a reference pin, and any other pin that the SDC names, fails
+# the check, because no top has the block's internal pins.
 # Two more changes fit the SDC to the one-instance top:
 # - current_design names the top, whose ports carry the block's names.
 # - Exceptions and derates that name only cells inside the block are held
@@ -622,9 +622,9 @@ if {[llength $modes] > 0} {
   close $file
 }
 
-# A delay's mean arrival and the top's agree to the rounding of the
-# written delays.
-set mean_tolerance 0.05
+# A delay's arrival and the top's agree to the rounding of the written
+# delays.
+set arrival_tolerance 0.05
 
 foreach mode $modes {
   set source_sdc $::env(SDC_[string toupper $mode])
@@ -763,9 +763,10 @@ foreach mode $modes {
       }
     }
 
-    # Mean arrival of each clock as the top sees it at this corner
+    # Early and late mean arrival of each clock as the top sees it at this
+    # corner
     set clock_means [read_mean_arrivals $clocks_dir/scd_top_${corner}_clocks.txt]
-    set top_means [dict create]
+    set top_arrivals [dict create]
     foreach clock [dict keys [dict get $expected clocks]] {
       with_output_to_variable report {report_clock_latency -clock $clock -scenes $scene}
       if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $report -> pin_early pin_late]} {
@@ -774,21 +775,15 @@ foreach mode $modes {
       if {![dict exists $clock_means $clock]} {
         error "views: the $corner clock file gives no mean arrival of $clock"
       }
-      dict set top_means $clock [expr {[dict get $clock_means $clock] + ($pin_early + $pin_late) / 2.0}]
-    }
-    set derate [dict create early 1.0 late 1.0]
-    dict for {options value} [dict get $expected derates] {
-      foreach side {early late} {
-        if {[dict exists $options -$side] && ![dict exists $options -net_delay]} {
-          dict set derate $side $value
-        }
-      }
+      lassign [dict get $clock_means $clock] mean_early mean mean_late
+      dict set top_arrivals "$clock early" [expr {$mean_early + $pin_early}]
+      dict set top_arrivals "$clock late" [expr {$mean_late + $pin_late}]
     }
 
     # Port delays, bounds and hold exceptions
     set wanted [dict get $expected delays]
     set found [dict get $actual delays]
-    set delay_means [dict create]
+    set delay_arrivals [dict create]
     foreach name [lsort -unique [concat [dict keys $wanted] [dict keys $found]]] {
       foreach field {direction clock min max} {
         set want [expr {[dict exists $wanted $name $field] ? [dict get $wanted $name $field] : "none"}]
@@ -802,23 +797,24 @@ foreach mode $modes {
         }
         set clock [dict get $wanted $name clock]
         set input [expr {[dict get $wanted $name direction] eq "input"}]
-        set side [expr {($input == ($field eq "max")) ? "late" : "early"}]
-        set mean [expr {($got - $want) * ($input ? 1 : -1) / [dict get $derate $side]}]
-        dict lappend delay_means $clock $mean
-        if {![dict exists $top_means $clock] || abs($mean - [dict get $top_means $clock]) > $mean_tolerance} {
-          fail [format "%s: %s: %s delay %.3f in the read-back, %s in %s plus %.1f ps of mean arrival, where the top gives %.1f ps" \
-            $label $name $field $got $want $source_name $mean [dict get $top_means $clock]]
+        set key "$clock [expr {$field eq "max" ? "late" : "early"}]"
+        set arrival [expr {($got - $want) * ($input ? 1 : -1)}]
+        dict lappend delay_arrivals $key $arrival
+        if {![dict exists $top_arrivals $key] || abs($arrival - [dict get $top_arrivals $key]) > $arrival_tolerance} {
+          fail [format "%s: %s: %s delay %.3f in the read-back, %s in %s plus %.1f ps of %s arrival, where the top gives %.1f ps" \
+            $label $name $field $got $want $source_name $arrival $key [dict get $top_arrivals $key]]
         }
       }
     }
-    dict for {clock values} $delay_means {
+    dict for {key values} $delay_arrivals {
+      lassign $key clock side
       set low [tcl::mathfunc::min {*}$values]
       set high [tcl::mathfunc::max {*}$values]
       if {$high - $low > 0.01} {
-        fail [format "%s: the %s delays hold mean arrivals from %.3f to %.3f ps, not one" $label $clock $low $high]
+        fail [format "%s: the %s delays hold %s arrivals from %.3f to %.3f ps, not one" $label $clock $side $low $high]
       }
-      puts [format "views: %s: %d %s delays hold a mean arrival of %.1f ps, the top gives %.1f ps (%.1f in the clock file)" \
-        $label [llength $values] $clock $low [dict get $top_means $clock] [dict get $clock_means $clock]]
+      puts [format "views: %s: %d %s delays hold the %s arrival, %.1f ps, and the top gives %.1f ps" \
+        $label [llength $values] $clock $side $low [dict get $top_arrivals $key]]
     }
     foreach key {bounds hold_free} {
       set want [dict get $expected $key]

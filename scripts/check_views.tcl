@@ -10,7 +10,8 @@ set budget_file $::env(SDC_FUNC)
 set work $::env(RESULTS)/checks/views
 file mkdir $work
 
-# Mean clock arrival at the block's registers at one corner, from the views
+# Early, midway and late mean clock arrival at the block's registers at one
+# corner, from the views
 proc read_mean_arrivals {file} {
   if {![file exists $file]} {
     error "views: no mean clock arrival file $file"
@@ -21,10 +22,10 @@ proc read_mean_arrivals {file} {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
       continue
     }
-    if {![regexp {^(\S+) ([-0-9.]+)$} $line -> clock value]} {
+    if {![regexp {^(\S+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $line -> clock early midway late] || $early > $midway || $midway > $late} {
       error "views: unreadable line '$line' in $file"
     }
-    dict set means $clock $value
+    dict set means $clock [list $early $midway $late]
   }
   close $handle
   return $means
@@ -511,12 +512,12 @@ dict for {name value} $held {
 }
 
 # The budgets count from the mean clock arrival at the block's registers,
-# which the views give beside the model. The model's own clock tree paths
-# give only the earliest and the latest sink, and the early SRAM clock is
-# the earliest. The top's clock reaches the block's pin through the port
-# driver, which is added, and the arrival is derated like any other delay:
-# late for input setup and output hold, early for output setup and input
-# hold.
+# whose early and late values the views give beside the model. The model's
+# own clock tree paths give only the earliest and the latest sink, and the
+# early SRAM clock is the earliest. The top's clock reaches the block's pin
+# through the port driver, whose delay is derated and added. As in sign-off,
+# setup counts from the late arrival and hold from the early one, at inputs
+# and outputs alike.
 set clock_means [read_mean_arrivals $clocks_file]
 set arrivals [dict create]
 dict for {name clock} $clocks {
@@ -531,11 +532,11 @@ dict for {name clock} $clocks {
   if {![dict exists $clock_means $name]} {
     error "views: $clocks_file gives no mean arrival of $name"
   }
-  set mean [dict get $clock_means $name]
-  set early [expr {($pin_early + $mean) * $early_derate}]
-  set late [expr {($pin_late + $mean) * $late_derate}]
+  lassign [dict get $clock_means $name] mean_early mean mean_late
+  set early [expr {$pin_early * $early_derate + $mean_early}]
+  set late [expr {$pin_late * $late_derate + $mean_late}]
   dict set arrivals $name [list $early $late]
-  puts [format "views: %s reaches the block's registers from %.1f to %.1f ps, mean %.1f ps, derated %.1f to %.1f" \
+  puts [format "views: %s reaches the block's registers from %.1f to %.1f ps, mean %.1f ps, early %.1f and late %.1f with the driver" \
     $name $first $last $mean $early $late]
 }
 
@@ -554,8 +555,8 @@ dict for {name budget} $budgets {
     set_input_delay -clock $clock -max [expr {[dict get $budget max] + $late}] $port
     set_input_delay -clock $clock -min [expr {[dict get $budget min] + $early}] $port
   } else {
-    set_output_delay -clock $clock -max [expr {[dict get $budget max] - $early}] $port
-    set_output_delay -clock $clock -min [expr {[dict get $budget min] - $late}] $port
+    set_output_delay -clock $clock -max [expr {[dict get $budget max] - $late}] $port
+    set_output_delay -clock $clock -min [expr {[dict get $budget min] - $early}] $port
   }
 }
 dict for {name value} $bounded {

@@ -1,2 +1,2 @@
-# Block SPEF whose first net has a name that the netlist does not have
-/^\*NAME_MAP$/,/^$/s/^\(\*1 .*\)$/\1_renamed/
+# Block SPEF whose first mapped net has a name that the netlist does not have
+/^\*NAME_MAP$/{n;s/^\(\*[0-9][0-9]* .*\)$/\1_renamed/}
