@@ -17,6 +17,12 @@ ifeq ($(wildcard signoff/$(CONFIG).toml),)
 $(error no configuration signoff/$(CONFIG).toml)
 endif
 
+# The functional ECO status_summary is a third configuration: the base at 8
+# with the change's patches, laid out from the base's final layout.
+ECO        := status_summary
+ECO_BASE   := build/scd_top_sc8
+ECO_CONFIG := scd_top_sc8_$(ECO)
+
 RESULTS := build/$(CONFIG)
 LOGS    := $(RESULTS)/logs
 HASHES  := $(RESULTS)/hashes
@@ -72,10 +78,12 @@ $(NETLIST): $(HASHES)/synth
 
 # Layout stages
 # Every script under flow/ counts as an input of every stage, as do the
-# constraints and the hooks. The views script is read by make views alone,
-# so a change to it leaves the layout as it is. Each stage reads the
+# constraints and the hooks. The views scripts are read by make views alone,
+# and the ECO's scripts by the ECO configuration alone, so a change to them
+# leaves the layout as it is. Each stage reads the
 # previous checkpoint and writes its own .odb, .def and .v.
-LAYOUT_INPUTS = $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) $(wildcard flow/*.py) $(wildcard $(HOOKS)/*) $(SDC_FUNC) $(SDC_SHIFT)
+LAYOUT_INPUTS = $(filter-out flow/views%.tcl flow/eco_%,$(wildcard flow/*.tcl)) $(filter-out flow/eco_%,$(wildcard flow/*.py)) \
+	$(filter-out $(HOOKS)/eco_%,$(wildcard $(HOOKS)/*)) $(SDC_FUNC) $(SDC_SHIFT)
 
 define layout_stage
 $(1): $(RESULTS)/$(2).odb
@@ -88,6 +96,7 @@ $(RESULTS)/$(2).odb: $(HASHES)/$(1)
 	$$(call run_layout,flow/$(1).tcl,$(2))
 endef
 
+ifneq ($(CONFIG),$(ECO_CONFIG))
 $(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST)))
 $(eval $(call layout_stage,place,3_place,$(RESULTS)/2_floorplan.odb))
 $(eval $(call layout_stage,cts,4_cts,$(RESULTS)/3_place.odb))
@@ -95,6 +104,49 @@ $(eval $(call layout_stage,route,5_route,$(RESULTS)/4_cts.odb))
 $(eval $(call layout_stage,eco,5_eco,$(RESULTS)/5_route.odb))
 $(eval $(call layout_stage,leakage,5_leakage,$(RESULTS)/5_eco.odb))
 $(eval $(call layout_stage,finish,6_final,$(RESULTS)/5_leakage.odb))
+else
+
+# The ECO's layout: the base's final layout with the hand patch
+# eco/NAME/layout.tcl on named spares. Only the changed nets are routed,
+# with every other net held, and their wiring is spliced into the patched
+# layout, which the finish stage then fills and streams as before. The
+# result must differ from the base in the changed nets alone, with no
+# router or antenna violation.
+ECO_PATCH := eco/$(ECO)/layout.tcl
+ECO_LAYOUT_INPUTS := $(wildcard flow/eco_*) flow/finish.tcl flow/common.tcl flow/stage_reports.tcl \
+	flow/gds_merge.py $(wildcard $(HOOKS)/eco_*) $(ECO_PATCH)
+export ECO_BASE ECO_PATCH
+
+finish: $(RESULTS)/6_final.odb
+
+$(ECO_BASE)/6_final.odb: FORCE
+	$(MAKE) finish CONFIG=scd_top_sc8
+
+$(HASHES)/finish: $(ECO_BASE)/6_final.odb FORCE
+	@$(call refresh_hash,$@,$(TOOL_VERSIONS),$(ECO_LAYOUT_INPUTS) $(ECO_BASE)/6_final.def)
+
+$(RESULTS)/6_final.odb: $(HASHES)/finish
+	@mkdir -p $(LOGS)
+	$(call run_layout,flow/eco_patch.tcl,6_eco_patch)
+	$(call run_layout,flow/eco_route.tcl,6_eco_route)
+	python3 flow/eco_splice.py splice $(RESULTS)/6_eco_patched.def $(RESULTS)/6_eco_routed.def \
+		$(RESULTS)/6_eco_changed_nets.txt $(RESULTS)/6_eco_spliced.def
+	$(call run_layout,flow/eco_merge.tcl,6_eco_merge)
+	FINISH_FROM=6_eco_merged $(call run_layout,flow/finish.tcl,6_final)
+	$(STAGE_GATE) $(RESULTS)/reports/6_eco_route_summary.txt --require router_violations antenna_violations
+	$(STAGE_GATE) $(RESULTS)/reports/6_eco_merge_summary.txt --require antenna_violations
+	$(STAGE_GATE) $(RESULTS)/reports/6_final_summary.txt --require router_violations
+	python3 flow/eco_splice.py compare $(ECO_BASE)/6_final.def $(RESULTS)/6_final.def $(RESULTS)/6_eco_changed_nets.txt
+
+# The comparison must fail on a copy in which a held net has moved
+.PHONY: test_eco
+test_eco: finish
+	mkdir -p $(RESULTS)/checks
+	sed -f tests/cases/eco_held_net_moved.sed $(RESULTS)/6_final.def > $(RESULTS)/checks/eco_held_net_moved.def
+	! python3 flow/eco_splice.py compare $(ECO_BASE)/6_final.def $(RESULTS)/checks/eco_held_net_moved.def \
+		$(RESULTS)/6_eco_changed_nets.txt > $(RESULTS)/checks/eco_held_net_moved.txt
+	grep -q 'differs from the base but is not a changed net' $(RESULTS)/checks/eco_held_net_moved.txt
+endif
 
 # How far the flow goes: the last stage that has a script
 CHECKPOINTS := floorplan:2_floorplan place:3_place cts:4_cts route:5_route eco:5_eco leakage:5_leakage finish:6_final
@@ -108,17 +160,26 @@ EQUIV_NETLIST := $(or $(addprefix $(RESULTS)/,$(addsuffix .v,$(word 2,$(subst :,
 EARLY_STAGE := $(if $(filter place:%,$(REACHED)),place,$(if $(REACHED),floorplan,synth))
 EARLY_INPUT := $(if $(filter place:%,$(REACHED)),$(RESULTS)/3_place.def,$(if $(REACHED),$(RESULTS)/2_floorplan.def,$(NETLIST)))
 
-# Hand-off views of the finished block. Each corner's session writes its
-# timing model and each mode's SDC, and the slow session also writes the LEF
-# abstract, SPEF, the pin order and copies of the GDS and netlist. The
-# committed views of each configuration are kept in a folder of its own.
+# Hand-off views of the finished block. The SPEF is extracted from the
+# final DEF by OpenROAD with sign-off's settings, because the layout tool's
+# extractor loads the routed nets more than sign-off's does and so makes
+# hold at the inputs look better than it is. Each corner's session reads
+# that SPEF and writes its timing model and each mode's SDC, and the slow
+# session also writes the LEF abstract, the pin order and copies of the GDS
+# and netlist. The committed views of each configuration are kept in a
+# folder of its own.
 VIEW_CORNERS := slow typical fast
 VIEWS := $(RESULTS)/views
 COMMITTED_VIEWS := views/$(CONFIG)
 
 views: $(VIEWS)/scd_top.lef
 
-$(VIEWS)/scd_top.lef: $(RESULTS)/6_final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(VIEWS)/scd_top.spef: $(RESULTS)/6_final.odb flow/views_parasitics.tcl
+	@mkdir -p $(LOGS)
+	openroad -exit -no_init -no_splash -threads $(THREADS) -log $(LOGS)/views_parasitics.log flow/views_parasitics.tcl > /dev/null \
+		|| { tail -n 30 $(LOGS)/views_parasitics.log; exit 1; }
+
+$(VIEWS)/scd_top.lef: $(VIEWS)/scd_top.spef flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(LOGS)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call run_layout,flow/views.tcl,views_$(corner));)
 
@@ -167,6 +228,16 @@ CI_STAGE := $(or $(firstword $(foreach stage,leakage eco route,$(if $(filter $(s
 .PHONY: ci_config
 ci:
 	$(foreach config,$(CI_CONFIGS),$(MAKE) ci_config CONFIG=$(config) &&) true
+	$(MAKE) ci_eco CONFIG=$(ECO_CONFIG)
+
+# The ECO at 8: the patched bench on the patched RTL, the ECO's layout from
+# the base's final layout, the comparison's failure test, and the proof of
+# its netlist against the patched RTL
+.PHONY: ci_eco
+ci_eco:
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out build/signoff/ci_$(ECO)
+	$(MAKE) finish test_eco
+	$(MAKE) equiv EQUIV_STAGE=finish
 
 ci_config:
 	signoff run signoff/$(CONFIG).toml --only $(CI_CHECKS) --out build/signoff/ci$(CONFIG_SUFFIX)
@@ -198,7 +269,7 @@ gates: $(CI_STAGE)
 early: $(EARLY_STAGE)
 	signoff run signoff/$(CONFIG).toml --early $(EARLY_INPUT)
 
-equiv: $(EQUIV_STAGE)
+equiv: $(EQUIV_STAGE) $(NETLIST)
 	$(call run_equivalence,$(EQUIV_NETLIST),$(RESULTS)/equiv)
 
 # The whole sign-off: the project's own checks first, then the sign-off
@@ -210,10 +281,15 @@ SIGNOFF_RECORD := $(if $(RELEASE),--release,--record)
 
 # A failing project check does not stop the sign-off command, so that a
 # layout that is not yet closed still gets its whole run.
+# The ECO keeps the base's floorplan, chains and bus plan, which the base's
+# own run checks, and adds the comparison with the base.
+SIGNOFF_CHECKS := $(if $(filter $(ECO_CONFIG),$(CONFIG)),test_eco,check_floorplan scan_sim) \
+	reset_sim check_views test_views check_flat
+
 signoff: finish views
 	status=0; \
-	$(MAKE) -k check_floorplan scan_sim reset_sim check_views test_views check_flat || status=1; \
-	$(call own_check,check_bus_plan$(CONFIG_SUFFIX),$(MAKE) check_bus_plan) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	$(if $(filter $(ECO_CONFIG),$(CONFIG)),,$(call own_check,check_bus_plan$(CONFIG_SUFFIX),$(MAKE) check_bus_plan) || status=1;) \
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
 
@@ -334,8 +410,7 @@ test_views: views
 # patches applied in a fixed order, for its design file. The RTL and model
 # patches must exist, the testbench patch may not. The copy is built beside
 # the folder and moved into place only when every patch applied cleanly.
-ECO := status_summary
-ECO_RESULTS := build/scd_top_sc8_$(ECO)
+ECO_RESULTS := build/$(ECO_CONFIG)
 ECO_SOURCE := $(ECO_RESULTS)/source
 ECO_PARTS := rtl model tb
 ECO_COPIED := rtl model tb sim
@@ -366,6 +441,12 @@ $(ECO_SOURCE)/applied: $(ECO_RESULTS)/hashes/source
 		echo $$patch_file >> $(ECO_SOURCE).new/applied; \
 	done
 	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+
+# The change's own configuration synthesizes the patched copy, which its
+# equivalence proof and sign-off compare against.
+ifeq ($(CONFIG),$(ECO_CONFIG))
+$(HASHES)/synth: $(ECO_SOURCE)/applied
+endif
 
 clean:
 	rm -rf $(RESULTS) build/signoff/$(CONFIG) build/signoff/$(CONFIG).early
