@@ -693,8 +693,9 @@ set scan_inputs {}
 set scan_links {}
 set scan_outputs {}
 set scan_flops 0
+# Spare flops are on no chain, their SI tied low
 foreach inst $inst_handles {
-  if {[cell_kind [$inst getMaster]] ne "register"} {
+  if {[cell_kind [$inst getMaster]] ne "register" || [string match spare_* [$inst getName]]} {
     continue
   }
   set pin [$inst findITerm SI]
