@@ -20,16 +20,16 @@ scd_top_sc8,bench_in_bits_per_cycle,640
 scd_top_sc8,bench_out_peak_bits_per_cycle,128
 scd_top_sc8,bench_workload_window_end_ns,18602.1
 scd_top_sc8,bench_workload_window_start_ns,15642.1
-scd_top_sc8,cell_area_um2,19334.8
+scd_top_sc8,cell_area_um2,19368.6
 scd_top_sc8,core_area_um2,64547.1
 scd_top_sc8,die_area_um2,66938.4
 scd_top_sc8,excepted_endpoints,348
 scd_top_sc8,exceptions,14
-scd_top_sc8,hold_slack_ns,0.00173
+scd_top_sc8,hold_slack_ns,0.004638
 scd_top_sc8,max_delays_ns,0.7407
 scd_top_sc8,period_ns,0.7407
-scd_top_sc8,power_mw,276.846
-scd_top_sc8,setup_slack_ns,0.018618
+scd_top_sc8,power_mw,274.019
+scd_top_sc8,setup_slack_ns,0.017105
 scd_top_sc8,synth_cells,89293
 scd_top_sc8,timed_endpoints,138344
-scd_top_sc8,wire_length_um,1.43608e+06
+scd_top_sc8,wire_length_um,1.42085e+06
