@@ -234,7 +234,7 @@ ci:
 # the base's final layout, the comparison's failure test, and the proof of
 # its netlist against the patched RTL
 .PHONY: ci_eco
-ci_eco:
+ci_eco: eco_source
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out build/signoff/ci_$(ECO)
 	$(MAKE) finish test_eco
 	$(MAKE) equiv EQUIV_STAGE=finish

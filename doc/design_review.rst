@@ -323,3 +323,64 @@ Second review
        blocked.
      - ``make check_bus_plan`` on the final layout: every station rule and
        macro-path rule passes (run record "Sign-off closure").
+
+
+Release 2.1: spare cells and a metal-only change
+------------------------------------------------
+
+The plan's part for release 2.1 (a spare-cell field in both layouts and
+``status_summary`` as a metal-only ECO at 8) was reviewed the same way,
+together with the rest of the plan. The first finding was tried and is not
+a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO's configuration has its own name, so it seemed that the lock
+       check would want a locked limits file of that name.
+     - None
+     - Not a fault: a configuration that includes the locked limits of the
+       block at 8 passes the lock check under any name.
+     - The lock check of the ECO's sign-off run (run 49).
+   * - E2
+     - A patch found by comparing the resynthesized netlist with the base
+       can copy only the fan-in cones of the changed answer bits, which is
+       the whole read multiplexer: a few hundred gates, more than the
+       spares near the register port hold.
+     - Serious
+     - The layout patch is written by hand on the base netlist's own nets,
+       on named spares, and equivalence with the resynthesized patched RTL
+       proves it.
+     - ``make equiv`` on the ECO's netlist, sign-off's equiv and bench on
+       it, and the spares and their distances in the run record
+       "The status_summary ECO".
+   * - E3
+     - An incremental route moves neighbouring nets and clock trunks too,
+       so the frozen layers would widen to most masks, and moved trunks
+       shift port-register clocks with no cell allowed to repair hold.
+     - Serious
+     - The changed nets are routed alone in a scratch session where every
+       other net is special wiring, and their wiring is spliced into the
+       patched layout. A comparison fails the stage if any other net or
+       section differs from the base.
+     - Sign-off's frozen check (base layers, pins, pin order, outline,
+       clock tree, V7 to M9) and the goal of 70 rerouted nets (run 49);
+       ``make test_eco`` shows the comparison failing on a moved net.
+   * - E4
+     - With the specification change inside the patch, the committed
+       interface specification would describe revision 0 while the
+       released block at 8 reads 0x5CD1_0108.
+     - Serious
+     - The committed interface specification gives both metal revisions,
+       keyed by ID bits 15:8, and the patch holds only the RTL, model and
+       testbench changes.
+     - The patched bench checks the ID and every summary bit (set, cleared
+       through SC_STATUS, 0 above ``SUBCARRIERS``) at 8 and 4; the base
+       bench checks revision 0.

@@ -697,6 +697,34 @@ The design is one flat level, so no timing across a hierarchy applies.
 Setup and hold are signed off flat, at SS and FF, in both modes.
 
 
+Spare cells
+-----------
+
+Release 2.1 adds a field of spare cells to the base layers, so that a
+later fix costs metal and via masks only. The field is about 1% of the
+standard cells: 24 units of 48 cells at 8, 1,152 cells against 109,460,
+and 22 units at 7. A unit holds what small fixes use most: six NAND2, six
+NOR2 and six inverters for any two-input function, four BUFx2 and four
+BUFx4 for wires and fanout, four AOI22, four OAI22 and four XOR2, four AO22
+as multiplexers (ASAP7 has none), four scan flops and two tie cells, all
+LVT. A unit's cells cover 22 um of row and 5.95 um2, so the field adds
+0.21% of the core at 8 and 0.22% at 7, and the outline stays.
+
+A fix must be built near the logic it changes, because a spare 100 um away
+costs a long wire on a path that was closed without it. The clusters
+therefore follow the data flow: one over each subcarrier's steering slice
+and packer in the north band, one beside each builder in the south band,
+three in each pass-through column (inside the fence, at a sixth, a half and
+five sixths of the field's height) and a double unit beside the register
+port's answer registers. Those registers are south-band stations for that
+reason. The placement script finds each place by query (the macros of a
+group, the fence regions, the answer registers) after the first global
+placement, and the spares are held in place while the logic is placed
+around them. Inputs go to the cluster's own ties, outputs stay open, gates
+are dont_touch, and the flops hang on the ``clk`` tree and stay off the
+scan chains. Run record "Spare cells in the base layers" gives the cost.
+
+
 Test
 ----
 
