@@ -84,8 +84,9 @@ cell is ``scd_top`` at both.
      - The sign-off netlist ``6_final.v``, scan chains stitched.
    * - SPEF
      - ``scd_top.spef``
-     - Our own extraction, one set of RC rules for every corner, as in
-       sign-off.
+     - Extracted from the final DEF by OpenROAD with sign-off's settings,
+       one file for every corner. It is sign-off's own SPEF but for its
+       date line.
    * - SDC
      - ``scd_top_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``, and
        ``scd_top_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
@@ -95,8 +96,8 @@ cell is ``scd_top`` at both.
      - Edge, pin, layer and centre of every signal pin. Committed.
    * - Clock files
      - ``scd_top_SS_clocks.txt``, ``_TT_clocks.txt``, ``_FF_clocks.txt``
-     - Mean arrival of ``clk`` and ``cfg_clk`` at the block's registers,
-       from the clock pin with no driver. Committed.
+     - Early, midway and late mean arrival of ``clk`` and ``cfg_clk`` at
+       the block's registers, from the clock pin with no driver. Committed.
    * - Bus plan
      - ``runs/bus_plan_sc8.rst`` (``runs/bus_plan.rst`` at 7)
      - Measured on the routed database by ``make bus_plan``, and compared
@@ -121,22 +122,24 @@ registers. Sign-off does this through a register clocked at that mean,
 which a top cannot name. The SDC of the views therefore gives every port
 delay as a plain delay on ``clk`` or ``cfg_clk``, counted from the clock
 edge at the block's own clock pin, and adds that corner's mean arrival from
-the clock file. The mean is derated as sign-off derates its reference
-register: by 1.05 for input maximum and output minimum delays, and by 0.95
-for input minimum and output maximum delays. The clock pins have no driving
+the clock file. As in sign-off, every maximum delay holds the late mean
+arrival and every minimum delay the early one, at inputs and outputs
+alike. The early and late means are the timer's own arrivals averaged over
+the registers. They spread wider than the 5% derates, because early paths
+see the low end of each clock pin's capacitance range. The clock pins have no driving
 cell in these files, as in the models, so the chip's clock tree drives them.
 A chip team times each corner with that corner's model and SDC.
 
-For example, at 8 and SS the mean ``clk`` arrival is 300.2 ps, so the
-framer's 296 ps budget becomes:
+For example, at 8 and SS the early and late mean ``clk`` arrivals are
+324.5 ps and 374.7 ps, so the framer's 296 ps budget becomes:
 
 .. code-block:: tcl
 
-    set_input_delay 285.190 -clock [get_clocks {clk}] -min -add_delay [get_ports {frame_strobe}]
-    set_input_delay 611.210 -clock [get_clocks {clk}] -max -add_delay [get_ports {frame_strobe}]
+    set_input_delay 324.500 -clock [get_clocks {clk}] -min -add_delay [get_ports {frame_strobe}]
+    set_input_delay 670.700 -clock [get_clocks {clk}] -max -add_delay [get_ports {frame_strobe}]
 
-and the 333 ps budget of ``sc_data`` becomes an output delay of 47.810 ps
-(maximum) and -315.210 ps (minimum). Apart from the port delays and the
+and the 333 ps budget of ``sc_data`` becomes an output delay of -41.700 ps
+(maximum) and -324.500 ps (minimum). Apart from the port delays and the
 clock pins' driver, each file holds what its source sets: the clocks,
 uncertainties, case analysis on ``scan_en``, port drivers and loads, the
 reset bounds and the derates. Six exceptions and derates name cells inside
@@ -189,17 +192,23 @@ team:
 * The chip's SPEF must hold its own wires to the block's pins. Without
   them the timer takes each port net of the block as only partly annotated
   and drops the block's wire delay on it (12 ps on ``fr_data[81]`` at FF).
-* Hold at the framer inputs reads about 10 ps better from the views than
-  in sign-off (``fr_data[81]`` at FF: +12.3 ps flat, +1.7 ps in sign-off).
-  Of that, 4.5 ps is the driving cell that sign-off puts on ``clk`` and
-  the views leave to the chip's tree, and the rest is the difference
-  between our extraction and sign-off's. A chip that times the views
-  should keep 11 ps of hold margin at FF on the block's inputs, or check
-  those ports against their budgets, which sign-off met.
+* Read flat, every input port reads 1.0 to 4.3 ps better than in
+  sign-off, and the register port's outputs up to 0.6 ps better
+  (``fr_data[81]`` at FF: +3.0 ps flat, +1.7 ps in sign-off, run 46). The
+  views carry sign-off's own SPEF and count the port budgets as sign-off
+  does, so two things are left. Sign-off puts a driving cell on ``clk``,
+  whose delay reaches its reference register early and the capturing
+  register late, and the views leave that pin to the chip's tree. Sign-off
+  also counts the budgets from one register near the mean arrival, and the
+  registers it could pick differ from the mean by up to 3 ps at SS and
+  1.5 ps at FF. A chip that times the views with ideal clocks at the
+  block's pins should keep 2.5 ps of hold margin at FF on the block's
+  inputs and 1.2 ps on its outputs (5 ps and 3 ps at SS, 3.5 ps and 2 ps at
+  TT, for setup as for hold), or check those ports against their budgets,
+  which sign-off met.
 
-At 8 every session passed, with hold at FF of +6.6 ps inside the block,
-+9.5 ps at the inputs and +22.2 ps at the outputs, and setup at SS of
-+10.9 ps inside the block (run 40).
+Run 46 measured these margins on the 2.0 layout at 8. On the 2.1 layout
+at 8 every flat session passed again in the whole sign-off run (run 48).
 
 
 Neighbours
@@ -499,6 +508,38 @@ scan input from the inverted output of the flop before it, so the data
 inverts at every stage of a chain. The RTL ties ``scan_out`` low, so only
 netlists from placement on can shift. No capture mode is constrained and no
 test patterns exist.
+
+
+Spare cells and metal revisions
+-------------------------------
+
+Both layouts carry a field of spare cells in their base layers, so that a
+fix can be made later in metal and via masks alone. There are 23 clusters
+at 8 (21 at 7): one over each subcarrier's steering slice in the north
+band, one beside each builder in the south band, three in each
+pass-through column and a double cluster beside the register port's answer
+registers in the south band. A cluster holds, per unit of 48 cells, six
+NAND2, six NOR2 and six inverters, four each of BUFx2, BUFx4, AOI22,
+OAI22, XOR2 and AO22 (ASAP7 has no multiplexer cell) and four scan flops,
+all LVT, with two tie cells. The instances are named
+``spare_<cluster>_<n>_<cell>``, for example ``spare_regs_42_AO22x1``.
+
+A metal fix may connect any spare gate: disconnect its inputs from the
+cluster's tie net and wire them, and take its output, which is open. A
+spare flop is already on the ``clk`` tree, so using one changes no clock
+net, but it is on no scan chain and its D, SI and SE are tied low. The
+plan derives the field and the run record "Spare cells in the base layers"
+lists its cost.
+
+The released block at 8 is metal revision 1, built by the ``status_summary``
+change on spares of the register-port and south clusters (run record "The
+status_summary ECO"). Its ID reads 0x5CD1_0108 and STATUS bits 15:8 show
+the subcarriers' ``marker_missed`` bits. Its views are in
+``views/scd_top_sc8_status_summary/``. The pins and pin order are those of
+the base, the abstract differs from the base's only in obstruction shapes
+on M2 to M7 where the new wires run, and the clock files differ from the
+base's by at most 0.3 ps. The block at 7 stays in
+revision 0.
 
 
 Open items
