@@ -49,6 +49,15 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 39     release-2.0.rst, release at 8    sign-off     +18.6     0         +1.7          n/a         0      19,335
 40     flat_read.rst, views read flat   views        +10.9     n/a       +6.6 FF       n/a         n/a    n/a
 41     release-2.0.rst, clean, at 8     sign-off     +18.6     0         +1.7          n/a         0      19,335
+42     spares.rst, 2.0 flow rebuilt     eco          +10.9     0         +6.6          n/a         0      19,335
+43     spares.rst, spares at 8          eco          +13.6     0         +6.5          n/a         0      19,369
+44     spares.rst, chains after place   eco          +8.9      0         +6.6          n/a         0      n/a
+45     spares.rst, spares at 7          eco          +35.6     0         +6.6          n/a         0      17,273
+46     flat_read.rst, views bounded     views        +18.7     n/a       +5.1 FF       n/a         n/a    n/a
+47     eco_status_summary.rst, 4 tries  ECO          +9.8      0         +4.3          n/a         0      n/a
+48     release-2.1.rst, whole run at 8  sign-off     +17.1     0         +4.6          n/a         0      19,369
+49     release-2.1.rst, ECO at 8        sign-off     +9.8      0         +4.3          n/a         0      19,369
+50     release-2.1.rst, whole run at 7  sign-off     n/a       n/a       n/a           n/a         0      17,273
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
@@ -70,6 +79,13 @@ the hold correlation in ``hold_correlation.rst``, release 1.0 in
 release 1.1 in ``release-1.1.rst``, the block at 8 subcarriers in
 ``sc8.rst``, its closure in ``closure_sc8.rst``, the swap of SLVT cells to
 LVT after the ECO in ``leakage.rst``, release 2.0 in ``release-2.0.rst`` and
-the flat read of the views in a chip top in ``flat_read.rst``. Run 40 is at
+the flat read of the views in a chip top in ``flat_read.rst``, the spare
+cells of release 2.1 in ``spares.rst``, the metal-only change
+``status_summary`` in ``eco_status_summary.rst`` and release 2.1 in
+``release-2.1.rst``. Runs 42 to 45 give the flow's figures after the
+leakage stage, runs 46 and 47 are on sign-off's extraction timed in our
+own session, and runs 48 to 50 are whole sign-off runs in the working
+folder. Run 47 stands for the four layouts of the patch, and its row gives
+the last. Run 40 is at
 both sizes and gives the figures at 8, in func mode on the views' netlist
 and SPEF, with hold at FF inside the block.
