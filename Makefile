@@ -7,9 +7,10 @@ SHELL := /bin/bash
 DESIGN  := scd_top
 THREADS := 8
 
-# Configuration: scd_top_sc8 is the released block at eight subcarriers,
-# scd_top the smaller one at the RTL's default size of seven. Each has its
-# own design file, sign-off configuration and build folder.
+# Configuration: scd_top_sc8 is the base layout at eight subcarriers, from
+# which the released block, its ECO below, is made; scd_top is the smaller
+# block at the RTL's default size of seven. Each has its own design file,
+# sign-off configuration and build folder.
 CONFIG := scd_top_sc8
 DESIGN_FILE := $(if $(filter $(DESIGN),$(CONFIG)),design.json,designs/$(CONFIG).json)
 CONFIG_SUFFIX := $(patsubst $(DESIGN)%,%,$(CONFIG))
@@ -20,8 +21,9 @@ endif
 # The functional ECO status_summary is a third configuration: the base at 8
 # with the change's patches, laid out from the base's final layout.
 ECO        := status_summary
-ECO_BASE   := build/scd_top_sc8
-ECO_CONFIG := scd_top_sc8_$(ECO)
+ECO_BASE_CONFIG := scd_top_sc8
+ECO_BASE   := build/$(ECO_BASE_CONFIG)
+ECO_CONFIG := $(ECO_BASE_CONFIG)_$(ECO)
 
 RESULTS := build/$(CONFIG)
 LOGS    := $(RESULTS)/logs
@@ -120,7 +122,7 @@ export ECO_BASE ECO_PATCH
 finish: $(RESULTS)/6_final.odb
 
 $(ECO_BASE)/6_final.odb: FORCE
-	$(MAKE) finish CONFIG=scd_top_sc8
+	$(MAKE) finish CONFIG=$(ECO_BASE_CONFIG)
 
 $(HASHES)/finish: $(ECO_BASE)/6_final.odb FORCE
 	@$(call refresh_hash,$@,$(TOOL_VERSIONS),$(ECO_LAYOUT_INPUTS) $(ECO_BASE)/6_final.def)
@@ -286,7 +288,16 @@ SIGNOFF_RECORD := $(if $(RELEASE),--release,--record)
 SIGNOFF_CHECKS := $(if $(filter $(ECO_CONFIG),$(CONFIG)),test_eco,check_floorplan scan_sim) \
 	reset_sim check_views test_views check_flat
 
-signoff: finish views
+# make signoff of the base at 8 goes on to the ECO, the released block, whose
+# layout starts from the base's final layout; each is a whole run of its own.
+.PHONY: signoff_config
+signoff:
+	status=0; \
+	$(MAKE) signoff_config || status=1; \
+	$(if $(filter $(ECO_BASE_CONFIG),$(CONFIG)),$(MAKE) signoff_config CONFIG=$(ECO_CONFIG) || status=1;) \
+	exit $$status
+
+signoff_config: finish views
 	status=0; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	$(if $(filter $(ECO_CONFIG),$(CONFIG)),,$(call own_check,check_bus_plan$(CONFIG_SUFFIX),$(MAKE) check_bus_plan) || status=1;) \
