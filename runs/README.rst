@@ -58,6 +58,7 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 48     release-2.1.rst, whole run at 8  sign-off     +17.1     0         +4.6          n/a         0      19,369
 49     release-2.1.rst, ECO at 8        sign-off     +9.8      0         +4.3          n/a         0      19,369
 50     release-2.1.rst, whole run at 7  sign-off     n/a       n/a       n/a           n/a         0      17,273
+51     release-2.1.rst, whole run at 7  sign-off     +35.6     0         +4.0          n/a         0      17,273
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,

@@ -76,6 +76,27 @@ had not ended when this record was committed, so the block at 7 with
 spares has no verdict yet. Its flow figures are in ``spares.rst`` (run
 45).
 
+Run 51: the base at 7
+---------------------
+
+Run 51 ran ``make signoff CONFIG=scd_top`` in the working folder on commit
+``f0e97f1``, alone, with ``-j 4 --record``. The project's checks passed
+(floorplan and scan targets with the spare field, scan shift through all 16
+chains, four-state reset, the views' read-back and flat read with their
+damaged copies, the bus plan with all its rules). The sign-off command took
+72 minutes and gave::
+
+    SIGNOFF PASS scd_top: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+Setup +35.6 ps at SS and hold +4.0 ps at FF in func mode, shift setup
++395.9 ps, port registers within 18.7 ps of the mean arrival, 243.3 mW at
+TT on the workload with 2.52% static drop (estimates), 29 of 30 and 20 of
+20 mutants caught. Its figures replace release 2.0's row of ``scd_top`` in
+``signoff.csv``. Run 50 stays without a verdict. A whole run at 8 that was
+started by mistake beside run 51 was stopped after 30 minutes and gave no
+verdict.
+
 What was not run
 ----------------
 

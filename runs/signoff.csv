@@ -3,19 +3,19 @@ scd_top,bench_in_bits_per_cycle,640
 scd_top,bench_out_peak_bits_per_cycle,128
 scd_top,bench_workload_window_end_ns,18602.1
 scd_top,bench_workload_window_start_ns,15642.1
-scd_top,cell_area_um2,17123.6
+scd_top,cell_area_um2,17272.8
 scd_top,core_area_um2,56843.8
 scd_top,die_area_um2,59047.8
 scd_top,excepted_endpoints,348
 scd_top,exceptions,14
-scd_top,hold_slack_ns,0.003839
+scd_top,hold_slack_ns,0.004024
 scd_top,max_delays_ns,0.7407
 scd_top,period_ns,0.7407
-scd_top,power_mw,242.205
-scd_top,setup_slack_ns,0.045951
+scd_top,power_mw,243.256
+scd_top,setup_slack_ns,0.03558
 scd_top,synth_cells,77875
 scd_top,timed_endpoints,123988
-scd_top,wire_length_um,1.2811e+06
+scd_top,wire_length_um,1.2805e+06
 scd_top_sc8,bench_in_bits_per_cycle,640
 scd_top_sc8,bench_out_peak_bits_per_cycle,128
 scd_top_sc8,bench_workload_window_end_ns,18602.1
