@@ -233,12 +233,12 @@ ci:
 	$(MAKE) ci_eco CONFIG=$(ECO_CONFIG)
 
 # The ECO at 8: the patched bench on the patched RTL, the ECO's layout from
-# the base's final layout, the comparison's failure test, and the proof of
-# its netlist against the patched RTL
+# the base's final layout, the comparison's failure test, the scan shift on
+# its netlist, and the proof of its netlist against the patched RTL
 .PHONY: ci_eco
 ci_eco: eco_source
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench --out build/signoff/ci_$(ECO)
-	$(MAKE) finish test_eco
+	$(MAKE) finish test_eco scan_sim
 	$(MAKE) equiv EQUIV_STAGE=finish
 
 ci_config:
@@ -283,9 +283,10 @@ SIGNOFF_RECORD := $(if $(RELEASE),--release,--record)
 
 # A failing project check does not stop the sign-off command, so that a
 # layout that is not yet closed still gets its whole run.
-# The ECO keeps the base's floorplan, chains and bus plan, which the base's
-# own run checks, and adds the comparison with the base.
-SIGNOFF_CHECKS := $(if $(filter $(ECO_CONFIG),$(CONFIG)),test_eco,check_floorplan scan_sim) \
+# The ECO keeps the base's floorplan and bus plan, which the base's own run
+# checks, shifts the chains on its own netlist, and adds the comparison with
+# the base.
+SIGNOFF_CHECKS := $(if $(filter $(ECO_CONFIG),$(CONFIG)),test_eco,check_floorplan) scan_sim \
 	reset_sim check_views test_views check_flat
 
 # make signoff of the base at 8 goes on to the ECO, the released block, whose
@@ -297,7 +298,9 @@ signoff:
 	$(if $(filter $(ECO_BASE_CONFIG),$(CONFIG)),$(MAKE) signoff_config CONFIG=$(ECO_CONFIG) || status=1;) \
 	exit $$status
 
-signoff_config: finish views
+# The synthesis netlist is built here too: the ECO's layout does not need it,
+# but its sign-off compares the layout with it.
+signoff_config: finish views $(NETLIST)
 	status=0; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	$(if $(filter $(ECO_CONFIG),$(CONFIG)),,$(call own_check,check_bus_plan$(CONFIG_SUFFIX),$(MAKE) check_bus_plan) || status=1;) \
@@ -337,9 +340,13 @@ check_floorplan: place
 	python3 scripts/check_floorplan.py $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHAIN_REPORT)
 
 # The chains are put in order of clock arrival in the clock tree stage, so
-# the shift is simulated on that stage's netlist.
-scan_sim: cts
-	python3 scripts/scan_shift_sim.py $(RESULTS)/4_cts.v $(RESULTS)/4_cts.def --work $(RESULTS)/checks/scan_shift
+# the shift is simulated on that stage's netlist. The ECO has no tree stage
+# of its own: its shift is simulated on its final netlist.
+SCAN_SIM_STAGE := $(if $(filter $(ECO_CONFIG),$(CONFIG)),finish 6_final,cts 4_cts)
+
+scan_sim: $(firstword $(SCAN_SIM_STAGE))
+	python3 scripts/scan_shift_sim.py $(RESULTS)/$(lastword $(SCAN_SIM_STAGE)).v $(RESULTS)/$(lastword $(SCAN_SIM_STAGE)).def \
+		--work $(RESULTS)/checks/scan_shift
 
 reset_sim:
 	python3 scripts/reset_sim.py --design $(DESIGN_FILE) --work $(RESULTS)/checks/reset_x
