@@ -63,7 +63,7 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 53     release-2.1.rst, release of ECO  sign-off     n/a       n/a       n/a           n/a         n/a    n/a
 54     release-2.1.rst, release at 8    sign-off     +17.1     0         +4.6          n/a         0      19,369
 55     release-2.1.rst, release of ECO  sign-off     +9.8      0         +4.3          n/a         0      19,369
-56     release-2.1.rst, release at 7    sign-off     n/a       n/a       n/a           n/a         n/a    17,273
+56     release-2.1.rst, release at 7    sign-off     +35.6     0         +4.0          n/a         0      17,273
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
@@ -93,7 +93,7 @@ leakage stage, runs 46 and 47 are on sign-off's extraction timed in our
 own session, runs 48 to 51 are whole sign-off runs in the working
 folder, and runs 52 to 56 release runs in a clean checkout. Run 53 stopped
 at its inputs (no patched source in a clean checkout) and gives no
-figures, and run 56 had not ended when the record was committed. Run 47 stands for the four layouts of the patch, and its row gives
+figures. Run 47 stands for the four layouts of the patch, and its row gives
 the last. Run 40 is at
 both sizes and gives the figures at 8, in func mode on the views' netlist
 and SPEF, with hold at FF inside the block.

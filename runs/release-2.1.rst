@@ -123,9 +123,20 @@ Run 56: the base at 7
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff CONFIG=scd_top RELEASE=1 SIGNOFF_JOBS=8`` on ``68c4717``
-followed run 55 in the same clone, against run 51's row. It had not ended
-when this record was committed, so the block at 7 has no release verdict
-here; run 51 (``--record``, working folder) is its last SIGNOFF PASS.
+followed run 55 in the same clone, against run 51's row. The project's
+checks passed (floorplan and scan targets with the spare field, scan shift
+through all 16 chains, four-state reset, the views' read-back and flat read
+with their damaged copies, the bus plan with all its rules). The sign-off
+command took 52 minutes and gave::
+
+    SIGNOFF PASS scd_top: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+The lock check found the locked files equal, and the record check found
+every figure within its bound of run 51's row. Setup +35.6 ps at SS, hold
++4.0 ps at FF, shift setup +395.9 ps, port registers within 18.7 ps of the
+mean, 243.3 mW and 2.52% static drop (estimates), 29 of 30 and 20 of 20
+mutants, 95,690 placed cells: the figures of run 51.
 
 Runs in the working folder
 --------------------------
@@ -214,7 +225,6 @@ verdict.
 What was not run
 ----------------
 
-- The release run at 7 (run 56) had not ended when this was written.
 - The spare flops are on no chain, so no test reaches them.
 - No chip-level timing, DRC or LVS of the views.
 - ``make ci`` with the ECO passed on commit ``f0e97f1`` in 2,261 s (38
