@@ -249,7 +249,7 @@ ci_config:
 	$(MAKE) equiv EQUIV_STAGE=$(CI_STAGE)
 	$(MAKE) check_floorplan scan_sim reset_sim $(if $(CONFIG_SUFFIX),,test_checks)
 	$(call own_check,check_bus_plan$(CONFIG_SUFFIX),$(MAKE) check_bus_plan)
-	$(if $(CONFIG_SUFFIX),,$(call own_check,bench_size,$(MAKE) bench_size))
+	$(if $(CONFIG_SUFFIX),,$(MAKE) bench_size)
 
 # A project check that fails passes CI only while signoff/pending lists its key.
 own_check = $(2) || { grep -qw '^$(1)' signoff/pending 2>/dev/null \
@@ -384,12 +384,25 @@ view_timing_case = sed -f tests/cases/$(1).sed $(2) > $(RESULTS)/checks/$(1)$(su
 	$(call run_layout,scripts/check_view_timing.tcl,$(1)) \
 	&& grep -qF '$(6)' $(LOGS)/$(1).log
 
+# A damaged copy of the pending list must fail the bench at 4 with the given
+# message. Arguments: case, message.
+bench_size_case = sed -f tests/cases/$(1).sed signoff/pending > $(RESULTS)/checks/$(1).txt \
+	&& ! python3 scripts/bench_size.py --size 4 --design $(DESIGN_FILE) --run +test=densest --run +test=peak \
+	--pending $(RESULTS)/checks/$(1).txt --work $(RESULTS)/checks/$(1) > $(RESULTS)/checks/$(1).out \
+	&& grep -qF "$(2)" $(RESULTS)/checks/$(1).out
+
 # Each project check must fail on a damaged copy
 test_checks: place
 	mkdir -p $(RESULTS)/checks && ! python3 scripts/bench_size.py --size 7 --run +test=nosuch \
 		--work $(RESULTS)/checks/bench_size_failing > $(RESULTS)/checks/bench_size_failing.txt
 	grep -q '^FAIL bench at 7 subcarriers: run nosuch, in_bits_per_cycle missing, out_peak_bits_per_cycle missing' \
 		$(RESULTS)/checks/bench_size_failing.txt
+	! python3 scripts/bench_size.py --size 4 --design $(DESIGN_FILE) --run +test=nosuch --run +test=densest --run +test=peak \
+		--work $(RESULTS)/checks/bench_size_listed_failing > $(RESULTS)/checks/bench_size_listed_failing.txt
+	grep -q '^FAIL bench at 4 subcarriers: run nosuch (' $(RESULTS)/checks/bench_size_listed_failing.txt
+	$(call bench_size_case,pending_bench_size_raised,below 512 and below the 500 that signoff/pending lists)
+	$(call bench_size_case,pending_bench_size_met,yet signoff/pending lists it as bench_size)
+	$(call bench_size_case,pending_bench_size_unparsed,does not read 'bench_size  FIGURE VALUE at SUBCARRIERS = SIZE')
 	! $(STAGE_GATE) tests/cases/stage_summary_failing.txt > /dev/null
 	! $(STAGE_GATE) $(RESULTS)/reports/3_place_summary.txt --require wns_ps \
 		--clock-report tests/cases/clock_offsets_failing.txt > /dev/null

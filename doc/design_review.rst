@@ -262,7 +262,7 @@ Minor findings
        rule then allows 109.5 bits a cycle, 27 slots per subcarrier, and
        the evenly rotated map places 26. Both are below 512, so the figure
        check fails at 4, and the miss is listed in ``signoff/pending`` as
-       ``bench_size``.
+       ``bench_size``, a row that covers that figure only from 496 up.
 
 
 Second review

@@ -32,6 +32,13 @@ EXTRA_RUNS = ["+test=densest"]
 # Figures that several runs measure, of which the best counts
 BEST_OF = {"in_bits_per_cycle"}
 
+# A figure below the specification passes only while signoff/pending lists it
+# under this key with its size and its least measured value, for example
+# "bench_size  in_bits_per_cycle 496 at SUBCARRIERS = 4 ...". Every run and
+# every other figure stays a hard check.
+PENDING_KEY = "bench_size"
+PENDING_ROW = re.compile(rf"{PENDING_KEY}\s+(\w+) (\d+(?:\.\d+)?) at SUBCARRIERS = (\d+)\b")
+
 
 def fail(size, message):
     print(f"FAIL bench at {size} subcarriers: {message}")
@@ -80,6 +87,27 @@ def write_file_lists(design, size, platform, work, plusarg_sets):
     return runs
 
 
+# Figure and least value that the pending row lists at this size
+def listed_miss(path, size):
+    rows = []
+    if path.exists():
+        rows = [line for line in path.read_text().splitlines() if line.split()[:1] == [PENDING_KEY]]
+    if not rows:
+        return None
+    if len(rows) > 1:
+        raise ValueError(f"{len(rows)} rows {PENDING_KEY} in {path}, expected one")
+    match = PENDING_ROW.match(rows[0])
+    if not match:
+        raise ValueError(f"row '{rows[0][:50]}' in {path} does not read "
+                         f"'{PENDING_KEY}  FIGURE VALUE at SUBCARRIERS = SIZE'")
+    figure, value, listed_size = match.groups()
+    if figure not in figure_limits(size):
+        raise ValueError(f"row {PENDING_KEY} in {path} lists {figure}, which the bench does not measure")
+    if int(listed_size) != size:
+        return None
+    return figure, float(value)
+
+
 def check_log(text, status):
     lines = [line.strip() for line in text.splitlines() if line.strip()]
     last = lines[-1] if lines else "no output"
@@ -101,6 +129,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=300, help="seconds allowed for one run")
     parser.add_argument("--run", action="append", metavar="PLUSARGS",
                         help="make this run instead of the design file's runs, and repeat for more")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
+                        help="open items, of which the row bench_size may list one figure")
     arguments = parser.parse_args()
     size = arguments.size
 
@@ -110,6 +140,11 @@ def main():
     platform = os.environ.get("PLATFORM_DIR", "")
     if not command or not platform:
         return fail(size, "SIMULATE or PLATFORM_DIR is not set")
+
+    try:
+        listed = listed_miss(Path(arguments.pending), size)
+    except (OSError, ValueError) as error:
+        return fail(size, str(error))
 
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -121,6 +156,7 @@ def main():
 
     # Runs
     failures = []
+    opened = []
     figures = {}
     started = time.monotonic()
     for name, file_list in runs.items():
@@ -165,15 +201,35 @@ def main():
             continue
         value, name = max(values)
         others = "".join(f", {other} {number:.1f}" for number, other in values if other != name)
+        where = f"(run {name}{others})"
+        if listed and listed[0] == figure:
+            floor = listed[1]
+            if value >= limit:
+                failures.append(f"{figure} met but listed")
+                print(f"FAIL figure {figure} {value:.1f}, at least {limit:.0f} {where}, "
+                      f"yet signoff/pending lists it as {PENDING_KEY}, a row to remove")
+            elif value >= floor:
+                opened.append(f"{figure} {value:.1f} below {limit:.0f}")
+                print(f"OPEN figure {figure} {value:.1f}, below {limit:.0f} and at least the {floor:g} "
+                      f"that signoff/pending lists as {PENDING_KEY} {where}")
+            else:
+                failures.append(f"{figure} {value:.1f} below the listed {floor:g}")
+                print(f"FAIL figure {figure} {value:.1f}, below {limit:.0f} and below the {floor:g} "
+                      f"that signoff/pending lists as {PENDING_KEY} {where}")
+            continue
         passed = value >= limit
         if not passed:
             failures.append(f"{figure} {value:.1f} below {limit:.0f}")
         print(f"{'PASS' if passed else 'FAIL'} figure {figure} {value:.1f}, "
-              f"{'at least' if passed else 'below'} {limit:.0f} (run {name}{others})")
+              f"{'at least' if passed else 'below'} {limit:.0f} {where}")
 
     elapsed = time.monotonic() - started
     if failures:
         return fail(size, f"{', '.join(failures)} ({elapsed:.0f} s, logs in {work})")
+    if opened:
+        print(f"OPEN bench at {size} subcarriers: {len(runs)} runs passed, {', '.join(opened)}, "
+              f"listed in signoff/pending as {PENDING_KEY} ({elapsed:.0f} s)")
+        return 0
     print(f"PASS bench at {size} subcarriers: {len(runs)} runs and {len(figure_limits(size))} figures, {elapsed:.0f} s")
     return 0
 
