@@ -195,11 +195,12 @@ are asynchronous. The block has two modes.
      - 10 ns
      - 1
 
-The periods in the table are the fastest that the block is built for. The
-function in this document holds at any slower ``clk`` as well (during
-bring-up, for example) and at any ratio between the two clocks, because no
-behaviour counts time in anything but cycles of its own clock and every
-crossing is a handshake.
+The periods in the table are the fastest that the block is built for. No
+behaviour counts time in anything but cycles of its own clock, and every
+crossing is a handshake. The function in this document therefore holds at
+any slower ``clk`` as well (during bring-up, for example) and at any ratio
+between the two clocks, except that a register-port reset needs ``clk`` at
+least as fast as ``cfg_clk`` (see Resets).
 
 Everything in this document applies to ``func``. In ``shift`` the scan chains
 shift and the function is undefined. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
@@ -467,10 +468,9 @@ level is 256 is dropped whole, and OVERFLOW_COUNT counts it. The tokens
 after it continue the stream.
 
 The delay from a token's arrival to the earliest answer that can carry it is
-not fixed at the ports. Once payload is flowing, the queue keeps up with a
-request each cycle for as long as it holds words. A fill word in frame
-therefore means that the queue ran empty, or that new payload had not yet
-reached the builder.
+not fixed at the ports. The queue keeps up with a request each cycle for as
+long as it holds words that are ready, and Events without a fixed cycle
+gives the cycle from which a word is ready.
 
 The ``drained`` bit of SC_STATUS reads 1 when the subcarrier's packer and
 queue are both empty. Software waits for it after a swap that took away all
@@ -565,8 +565,9 @@ access crosses into ``clk`` and back. The ``clk`` side executes the access
 at some point between the edge that takes it and ``cfg_ack``. ``cfg_err``
 high means that the access was refused and changed nothing. ``cfg_rdata`` is
 meaningful only for a read answered without ``cfg_err``, except that a read
-of an unmapped address returns 0. ``cfg_err`` and ``cfg_rdata`` are 0 after a
-register-port reset. Reads have no side effects.
+of an unmapped address returns 0. ``cfg_err`` and ``cfg_rdata`` are 0 from
+cycle A+2 of a register-port reset (see Resets) until the next ``cfg_ack``.
+Reads have no side effects.
 
 .. list-table::
    :header-rows: 1
@@ -966,10 +967,18 @@ effect.
 Register-port reset, cycle by cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same rule holds on ``cfg_clk``. With A and E the first ``cfg_clk``
-edges that sample ``cfg_rst_n`` low and then high, ``cfg_ack`` is low from
-cycle A+2, and the first request that can be taken is one in cycle E+1. A master that still holds ``cfg_req`` high in
-cycle E+1 starts a new access.
+Let A and E be the first ``cfg_clk`` edges that sample ``cfg_rst_n`` low
+and then high. ``cfg_rst_n`` must stay low for at least two ``cfg_clk``
+cycles (E at least A+2), at power-up too, with ``clk`` no slower than
+``cfg_clk``. The one-edge pulse of the core reset applies to ``rst_n``
+only. The ``clk`` half of the port leaves reset through its own
+synchronizer in ``clk``, and a shorter pulse or a slower ``clk`` can let
+the two halves leave reset out of step, so that an access is lost, takes
+the answer of the access cut by the reset, or never gets ``cfg_ack``.
+
+``cfg_ack`` is low from cycle A+2, and the first request that can be taken
+is one in cycle E+1. A master that still holds ``cfg_req`` high in cycle
+E+1 starts a new access.
 
 Register accesses across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1061,17 +1070,19 @@ given here, and check that the change happens once and whole.
      - Window
    * - A swap takes effect
      - At a calendar start after the SWAP is taken, and at the latest at the
-       first calendar start that arrives after ``cfg_ack``. All tokens of a
-       calendar use one bank.
+       first calendar start that arrives after the ``cfg_clk`` edge that
+       raises ``cfg_ack``. All tokens of a calendar use one bank.
    * - A commit lands
      - At a boundary after the COMMIT is taken, and at the latest at the
-       boundary of the first strobe sampled after ``cfg_ack``. Each frame
-       uses one set from its marker on.
+       boundary of the first strobe sampled after the ``cfg_clk`` edge that
+       raises ``cfg_ack``. Each frame uses one set from its marker on.
    * - A counter or status read
      - Any value the register held between the request and ``cfg_ack``
    * - A counter clear
      - The counter counts the events after some cycle between the request
        and ``cfg_ack``
    * - Payload is ready for the builder
-     - Not fixed. A fill word in frame is allowed while payload may still be
-       on its way, and payload order and completeness are checked instead.
+     - A queue word is ready for every request from cycle c+9 on, where c
+       is the cycle in which its last token was at the pins, or for a
+       padded word the calendar start of its swap. A fill word in frame
+       therefore means that no older word was waiting.
