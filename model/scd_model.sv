@@ -15,10 +15,9 @@ package scd_model_pkg;
   localparam int BOUNDARY_DELAY = 2;
   localparam logic [31:0] ID_VALUE = 32'h5CD1_0000 + SUBCARRIERS;
 
-  // A word that has been complete at the pins for this many cycles must be sent when
-  // asked for. No internal latency is fixed at the ports, so this bound is the bench's
-  // own, well above the pipeline depth.
-  localparam int PAYLOAD_DELAY = 48;
+  // A word whose last token was at the pins in cycle c, or a padded word whose calendar
+  // started in c, must be sent to a request from cycle c + PAYLOAD_DELAY on.
+  localparam int PAYLOAD_DELAY = 9;
 
   // Queue level and drained are compared only after this many quiet cycles, because the
   // pins lead the queue by the pipeline depth.

@@ -8,9 +8,9 @@
 +  // Metal revision 1 in bits 15:8
 +  localparam logic [31:0] ID_VALUE = 32'h5CD1_0100 + SUBCARRIERS;
  
-   // A word that has been complete at the pins for this many cycles must be sent when
-   // asked for. No internal latency is fixed at the ports, so this bound is the bench's
-@@ -865,6 +866,11 @@
+   // A word whose last token was at the pins in cycle c, or a padded word whose calendar
+   // started in c, must be sent to a request from cycle c + PAYLOAD_DELAY on.
+@@ -864,6 +865,11 @@
            o.data = {27'b0, commit_pending, active_bank, swap_pending, cal_misaligned, core_reset_seen};
            if (misaligned_unsure)
              o.mask[1] = 0;
