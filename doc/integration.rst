@@ -13,61 +13,73 @@ flat level in ASAP7 at 1.35 GHz. Its ports and registers are specified in
 the Carberry-SCD interface specification, and its floorplan and budgets are
 derived in the Carberry-SCD design plan.
 
-The block is built in two sizes from the same RTL, constraints and flow:
+Release 2.1 has three builds from the same RTL, constraints and flow:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 24 10 32
+   :widths: 16 26 28 8 22
 
    * - Subcarriers
      - Configuration
      - Build folder
      - Macros
      - Status
-   * - 8
+   * - 8, metal revision 1
+     - ``scd_top_sc8_status_summary``
+     - ``build/scd_top_sc8_status_summary/``
+     - 32
+     - The released block, signed off (runs 49 and 55)
+   * - 8, revision 0
      - ``scd_top_sc8``
      - ``build/scd_top_sc8/``
      - 32
-     - Release 2.0, signed off (run 37)
-   * - 7
+     - Its base layout, signed off (runs 48 and 54)
+   * - 7, revision 0
      - ``scd_top``
      - ``build/scd_top/``
      - 28
-     - Releases 1.0 and 1.1, signed off again on the 2.0 commit (run 38)
+     - Signed off (runs 51 and 56)
 
-This guide describes the block at 8 subcarriers. The block at 7 is the same
-design with one queue group, one subcarrier port group and four macros
-fewer, and its figures are given beside those at 8 where they differ. The
-ID register reads 0x5CD1_0008 at 8 and 0x5CD1_0007 at 7. Make builds the
-block at 8 by default, and the block at 7 with ``CONFIG=scd_top``.
+This guide describes the released block at 8. It is the base layout at 8
+with the metal-only change ``status_summary`` (see Spare cells and metal
+revisions), so everything but that change is the base's. The block at 7 is
+the same design with one queue group, one subcarrier port group and four
+macros fewer, and its figures are given beside those at 8 where they
+differ. The ID register reads 0x5CD1_0108 at 8 and 0x5CD1_0007 at 7. Make
+builds the base at 8 by default, the released block with
+``CONFIG=scd_top_sc8_status_summary`` and the block at 7 with
+``CONFIG=scd_top``.
 
-Figures of the block at 8 are from run 37, the whole sign-off of release
-2.0 (run record "Release 2.0", ``runs/release-2.0.rst``), and those at 7
-from run 38, the release run of the same commit at 7. The views are those
+Figures at 8 are from run 49, the whole sign-off of the released block, and
+those at 7 from run 51, unless a figure names its own run. The release runs
+55 and 56 gave the same figures from a clean checkout of the release commit
+(run record "Release 2.1", ``runs/release-2.1.rst``). The views are those
 that ``make views`` writes from these layouts (run record "Hand-off
-views", ``runs/views.rst``). The SRAM macro has
-a typical-only, abstract model, so every figure on a path into or out of a
-macro, the power and the IR drop are estimates.
+views", ``runs/views.rst``). The SRAM macro has a typical-only, abstract
+model, so every figure on a path into or out of a macro, the power and the
+IR drop are estimates.
 
 
 Hand-off views
 --------------
 
-``make finish CONFIG=scd_top_sc8`` runs the flow to the GDS, and ``make
-views CONFIG=scd_top_sc8`` writes the views of the finished block into
-``build/scd_top_sc8/views/``, one session a corner. The LEF abstract, the
-three timing models, the pin order and the clock files are also committed,
-in ``views/scd_top_sc8/`` for the block at 8 and ``views/scd_top/`` for the
-block at 7, and each size's sign-off configuration holds them equal to the
-built ones (rebuilt). File names are the same at both sizes, because the
-cell is ``scd_top`` at both.
+``make finish CONFIG=scd_top_sc8_status_summary`` runs the flow of the base
+at 8 to its GDS and then the change on it, and ``make views
+CONFIG=scd_top_sc8_status_summary`` writes the views of the released block
+into ``build/scd_top_sc8_status_summary/views/``, one session a corner. The
+LEF abstract, the three timing models, the pin order and the clock files
+are also committed, in ``views/scd_top_sc8_status_summary/`` for the
+released block, ``views/scd_top_sc8/`` for its base and ``views/scd_top/``
+for the block at 7, and each configuration's sign-off holds them equal to
+the built ones (rebuilt). File names are the same in every build, because
+the cell is ``scd_top`` in all of them.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 34 48
 
    * - View
-     - File (``build/scd_top_sc8/views/``)
+     - File (``build/scd_top_sc8_status_summary/views/``)
      - Note
    * - GDS
      - ``scd_top.gds``
@@ -100,8 +112,8 @@ cell is ``scd_top`` at both.
        the block's registers, from the clock pin with no driver. Committed.
    * - Bus plan
      - ``runs/bus_plan_sc8.rst`` (``runs/bus_plan.rst`` at 7)
-     - Measured on the routed database by ``make bus_plan``, and compared
-       with it by ``make check_bus_plan``.
+     - Measured on the routed database of the base by ``make bus_plan``,
+       and compared with it by ``make check_bus_plan`` (see Bus plan).
 
 The timing models carry the block's derates in their setup and hold checks
 but not in their delays. The chip level must derate the models' delay arcs
@@ -131,15 +143,15 @@ cell in these files, as in the models, so the chip's clock tree drives them.
 A chip team times each corner with that corner's model and SDC.
 
 For example, at 8 and SS the early and late mean ``clk`` arrivals are
-324.5 ps and 374.7 ps, so the framer's 296 ps budget becomes:
+324.7 ps and 375.0 ps, so the framer's 296 ps budget becomes:
 
 .. code-block:: tcl
 
-    set_input_delay 324.500 -clock [get_clocks {clk}] -min -add_delay [get_ports {frame_strobe}]
-    set_input_delay 670.700 -clock [get_clocks {clk}] -max -add_delay [get_ports {frame_strobe}]
+    set_input_delay 324.700 -clock [get_clocks {clk}] -min -add_delay [get_ports {frame_strobe}]
+    set_input_delay 671.000 -clock [get_clocks {clk}] -max -add_delay [get_ports {frame_strobe}]
 
-and the 333 ps budget of ``sc_data`` becomes an output delay of -41.700 ps
-(maximum) and -324.500 ps (minimum). Apart from the port delays and the
+and the 333 ps budget of ``sc_data`` becomes an output delay of -42.000 ps
+(maximum) and -324.700 ps (minimum). Apart from the port delays and the
 clock pins' driver, each file holds what its source sets: the clocks,
 uncertainties, case analysis on ``scan_en``, port drivers and loads, the
 reset bounds and the derates. Six exceptions and derates name cells inside
@@ -164,19 +176,19 @@ that:
   block, and gives every port its source's budget plus the mean arrival of
   its corner, with the same clocks, uncertainties, case values and bounds.
 
-At 8 the read-back passed on the views of the released layout (run 37).
-Its worst margins, from the mean arrival, were:
+The read-back passed on the views of the released block in its sign-off
+runs 49 and 55. Its worst margins from the mean arrival, read from the
+committed views in run 57, are:
 
 =======  ================================  ================================
 Corner   Setup (ps, port)                  Hold (ps, port)
 =======  ================================  ================================
-SS       38.6 (``scan_out[7]``)            21.4 (``cfg_wdata[15]``)
-TT       137.6 (``rx_in_data[381]``)       9.2 (``cfg_wdata[15]``)
-FF       not timed                         5.3 (``cfg_wdata[14]``)
+SS       34.6 (``rx_in_data[134]``)        17.1 (``fr_data[87]``)
+TT       133.1 (``rx_in_data[134]``)       8.4 (``cfg_addr[10]``)
+FF       not timed                         3.2 (``cfg_addr[10]``)
 =======  ================================  ================================
 
-These margins come from the models on our own extraction. Sign-off times
-the flat layout on its own extraction, with the results of run 37 below.
+These margins are the models'. Sign-off times the flat layout itself.
 
 
 Flat read of the views
@@ -191,7 +203,7 @@ team:
 
 * The chip's SPEF must hold its own wires to the block's pins. Without
   them the timer takes each port net of the block as only partly annotated
-  and drops the block's wire delay on it (12 ps on ``fr_data[81]`` at FF).
+  and drops the block's wire delay on it.
 * Read flat, every input port reads 1.0 to 4.3 ps better than in
   sign-off, and the register port's outputs up to 0.6 ps better
   (``fr_data[81]`` at FF: +3.0 ps flat, +1.7 ps in sign-off, run 46). The
@@ -207,8 +219,10 @@ team:
   TT, for setup as for hold), or check those ports against their budgets,
   which sign-off met.
 
-Run 46 measured these margins on the 2.0 layout at 8. On the 2.1 layout
-at 8 every flat session passed again in the whole sign-off run (run 48).
+Run 46 measured these differences on the layout of release 2.0 at 8. The
+views of release 2.1 are made in the same way, and the differences were
+not measured again on its layouts. On the released block every flat
+session passed (runs 49 and 55).
 
 
 Neighbours
@@ -235,7 +249,8 @@ At 8 the die is 383.184 x 174.690 um (2.19:1), with the core 2.16 um inside
 it on every side. The macro field sets the width at this size. At 7 the die
 is 341.712 x 172.800 um. The block at 8 has 2,900 signal pins, placed by
 ``flow/pins.tcl`` in the order of the data flow. The figures below are from
-the pin order of run 37, in die coordinates from the south-west corner.
+the committed pin order of the released block, which is the base's, in die
+coordinates from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -305,37 +320,40 @@ own share. The drop of the chip grid down to the M9 pins adds to it, so the
 chip level budgets its share of the total separately. On the testbench's
 full-rate workload at TT the sign-off runs measured:
 
-=================  ===============  ===============
-Figure             8 (run 37)       7 (run 38)
-=================  ===============  ===============
-Power at TT        276.8 mW         242.1 mW
-Static drop, VDD   2.59%            2.36%
-Static drop, VSS   2.52%            2.40%
-=================  ===============  ===============
+========================  ===============  ===============
+Figure                    8 (run 49)       7 (run 51)
+========================  ===============  ===============
+Power at TT               274.0 mW         243.3 mW
+Static drop, worst rail   2.59%            2.52%
+========================  ===============  ===============
 
-All of these are estimates, because the macro's model states only its own
-Liberty power (216.7 mW of the 276.8 mW at 8) and its timing is typical
-only.
+Both are estimates, because the macro's model states only its own Liberty
+power, which is most of the total, and its timing is typical only.
 
 
 Bus plan
 --------
 
 Every bus longer than 100 um has its layers, stations, repeaters and worst
-stage slack at SS measured on the routed database. At 8 (run 37,
-``runs/bus_plan_sc8.rst``):
+stage slack at SS measured on the routed database. At 8 the bus plan
+(``runs/bus_plan_sc8.rst``) is measured on the base layout, which the
+sign-off runs 48 and 54 matched to it:
 
 ===================  ========  ===========  ===================================  ==========
 Bus                  Bits      Longest bit  Main layers                          Worst slack
 ===================  ========  ===========  ===================================  ==========
-Pass-through         528       392.4 um     M6 over the macro field              33.6 ps
-Token broadcast      849       275.9 um     M4 and M6 in the north band          29.6 ps
-Packer to queue      8 x 258   159.7 um     M5 and M7 over the upper macros      81.7 ps
-Queue to builder     8 x 258   111.2 um     M5 and M7 over the lower macros      100.7 ps
-Frame strobe         1         330.9 um     M5 to M7                             157.2 ps
-Register port        50        337.1 um     M4 and M6 along the bands            36.9 ps
-Scan wiring          16        498.7 um     M2 to M7                             47.7 ps
+Pass-through         528       389.0 um     M6 over the macro field              27.2 ps
+Token broadcast      849       274.5 um     M2 to M4 and M6 in the north band    29.7 ps
+Packer to queue      8 x 258   148.7 um     M3 and M5 over the upper macros      77.1 ps
+Queue to builder     8 x 258   112.4 um     M5, M3 and M7 over the lower macros  103.2 ps
+Frame strobe         1         317.4 um     M3, M4 and M6                        156.0 ps
+Register port        50        370.1 um     M4 and M6 along the bands            39.1 ps
+Scan wiring          16        497.2 um     M2 to M7                             65.3 ps
 ===================  ========  ===========  ===================================  ==========
+
+The released block keeps every one of these wires. Its change adds wires
+from the eight builders' ``marker_missed`` bits to the register port's
+answer registers, which no bus plan measures.
 
 ``rx_out_data`` and ``rx_out_side`` in cycle c+2 equal ``rx_in_data`` and
 ``rx_in_side`` in cycle c, in every cycle of ``func``, through either reset
@@ -346,10 +364,10 @@ driven. In ``shift`` the stage flops are part of the scan chains.
 At 8, stage 1 stands in a fenced column at the east edge (flops between
 x = 369.7 and 380.2 um) and stage 2 in a like column at the west edge
 (x = 2.9 to 13.5 um), both at the height of the macro field and of the bus
-pins. Between them each bit crosses 365 um through four locked
+pins. Between them each bit crosses 364 um through four locked
 ``BUFx4_ASAP7_75t_R`` repeaters, one in the inner channel of groups 7, 5, 3
-and 1 (6, 4, 2 and 0 at 7). The stage slacks at SS are 8.7 ps from
-``rx_in`` to stage 1, 66.7 ps between the stages and 107.4 ps from stage 2
+and 1 (6, 4, 2 and 0 at 7). The stage slacks at SS are 27.2 ps from
+``rx_in`` to stage 1, 93.8 ps between the stages and 145.0 ps from stage 2
 to ``rx_out``. Because both edges keep bit 0 at the south end and the same
 pitch, the FEC decoder and the deframer can face the block with their bus
 pins in the same order and at the same heights, and the bus then runs
@@ -386,19 +404,21 @@ Clocks and resets
 
 In ``shift`` both clocks run at 10 ns. The budgets assume 22 ps of setup and
 8 ps of hold uncertainty on every clock. The mean clock arrival at the
-registers, from the clock pin with no driver (clock files of runs 37 and 38), is:
+registers, from the clock pin with no driver, is given in ps below as the
+midway value with the early and late means in parentheses (committed clock
+files of the released block and of the block at 7):
 
-=======  ===============  ===============  ===================  ===================
-Corner   ``clk`` at 8     ``clk`` at 7     ``cfg_clk`` at 8     ``cfg_clk`` at 7
-=======  ===============  ===============  ===================  ===================
-SS       342.3 ps         297.8 ps         112.8 ps             125.0 ps
-TT       255.0 ps         222.5 ps         87.8 ps              96.2 ps
-FF       205.0 ps         179.5 ps         73.4 ps              79.4 ps
-=======  ===============  ===============  ===================  ===================
+=======  ======================  ======================  ===================  ===================
+Corner   ``clk`` at 8            ``clk`` at 7            ``cfg_clk`` at 8     ``cfg_clk`` at 7
+=======  ======================  ======================  ===================  ===================
+SS       349.8 (324.7, 375.0)    337.8 (313.2, 362.4)    83.6 (77.4, 89.9)    140.4 (130.9, 149.8)
+TT       262.5 (244.2, 280.9)    253.3 (235.5, 271.1)    67.0 (62.0, 72.0)    109.9 (102.5, 117.3)
+FF       212.4 (197.8, 226.9)    205.0 (190.9, 219.0)    57.2 (53.1, 61.4)    92.2 (86.0, 98.3)
+=======  ======================  ======================  ===================  ===================
 
-The registers on port paths sit within 17.7 ps of the mean at SS at 8
-(18.5 ps at 7), against a limit of 37 ps (sign-off's port skew, runs 32 and
-26). The macros' clock pins are clocked early on purpose and are not port
+The registers on port paths sit within 23.7 ps of the mean at SS at 8
+(18.7 ps at 7), against a limit of 37 ps (sign-off's port skew). The
+macros' clock pins are clocked early on purpose and are not port
 registers.
 
 Both resets may be asserted and released at any time, because each passes
@@ -406,8 +426,12 @@ through a two-flop synchronizer inside the block (``rst_n`` into ``clk``,
 ``cfg_rst_n`` into ``cfg_clk`` and separately into ``clk``), so the chip
 needs no reset synchronizer of its own. The reset logic behind the
 synchronizers is synchronous, so the clocks must run while a reset is held.
-We ask for each reset to stay low for at least two cycles of its own clock
-and for both to be applied at power-up. The constraints hold the path from
+``rst_n`` must be low for at least one ``clk`` edge. ``cfg_rst_n`` must stay
+low for at least two ``cfg_clk`` cycles, with ``clk`` no slower than
+``cfg_clk``, because the register port's ``clk`` half leaves reset through
+its own synchronizer and must do so in step with the ``cfg_clk`` half. Both
+resets are applied at power-up, and the same limits hold there. The
+constraints hold the path from
 each reset pin to its synchronizers within one ``clk`` period, so the reset
 net should arrive at the pin without a long unbuffered run.
 
@@ -532,14 +556,14 @@ plan derives the field and the run record "Spare cells in the base layers"
 lists its cost.
 
 The released block at 8 is metal revision 1, built by the ``status_summary``
-change on spares of the register-port and south clusters (run record "The
-status_summary ECO"). Its ID reads 0x5CD1_0108 and STATUS bits 15:8 show
-the subcarriers' ``marker_missed`` bits. Its views are in
-``views/scd_top_sc8_status_summary/``. The pins and pin order are those of
-the base, the abstract differs from the base's only in obstruction shapes
-on M2 to M7 where the new wires run, and the clock files differ from the
-base's by at most 0.3 ps. The block at 7 stays in
-revision 0.
+change on 39 spares of the register-port and south clusters, which leaves
+1,113 of the 1,152 for later fixes (run record "The status_summary ECO").
+It sets the ID register's revision field to 1 and shows the subcarriers'
+``marker_missed`` bits in STATUS bits 15:8. The pins and pin order are
+those of the base, the abstract differs from the base's only in
+obstruction shapes on M2 to M7 where the new wires run, and the clock files
+differ from the base's by at most 0.3 ps. The block at 7 stays in revision
+0.
 
 
 Open items
@@ -547,7 +571,8 @@ Open items
 
 These items affect integration and are not closed:
 
-* Hold at FF has 1.7 ps to spare at 8 on ``fr_data[81]`` (run 37). A
+* Hold at FF has 4.3 ps to spare at 8 (4.0 ps at 7), and the input ports
+  keep their minimum delay of 0 ps from the mean clock arrival. A
   neighbour that launches the framer data earlier than the mean clock
   arrival must add its own hold margin.
 * The SRAM macro has no layout in the kit and only a typical timing view, so

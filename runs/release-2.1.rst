@@ -222,6 +222,31 @@ TT on the workload with 2.52% static drop (estimates), 29 of 30 and 20 of
 started by mistake beside run 51 was stopped after 30 minutes and gave no
 verdict.
 
+Run 57: read-back of the released views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs 49 and 55 passed the views' read-back but kept no
+margins. Run 57 was ``make check_views CONFIG=scd_top_sc8_status_summary``
+in a fresh clone of commit ``367ec31``, after ``make ci`` had built the
+released block there from an empty build folder. The views that ``make
+views`` wrote were byte for byte the committed ones, and the read-back
+passed, the reading of all six mode SDCs included, with these worst
+margins from the mean arrival:
+
+=====================  =====  =========================================  ======================================================
+Port group             Ports  Setup SS / TT (ps)                         Hold SS / TT / FF (ps)
+=====================  =====  =========================================  ======================================================
+Framer                 643    97.9 / 207.1 (``fr_data[166]``)            17.1 / 10.4 (``fr_data[87]``) / 3.8 (``fr_data[345]``)
+Subcarrier requests    8      142.8 / 240.0 (``sc_req[6]``)              54.4 / 27.5 / 12.3 (``sc_req[5]``)
+Subcarrier outputs     1,072  121.6 / 202.4 (``sc_data[107]``)           95.1 / 65.7 / 47.9 (``sc_data[206]``)
+Bus in                 528    34.6 / 133.1 (``rx_in_data[134]``)         37.7 / 16.8 / 5.0
+Bus out                528    157.7 / 217.1 (``rx_out_data[10]``)        94.8 / 66.1 / 48.8
+Register-port inputs   50     4335.6 / 4480.4 (``cfg_req``)              21.0 / 8.4 / 3.2 (``cfg_addr[10]``)
+Register-port outputs  34     4252.5 / 4433.6 (``cfg_rdata[6]``)         135.2 / 86.1 / 58.0 (``cfg_ack``)
+Scan inputs            16     72.2 / 172.6 (``scan_in[13]``)             31.3 / 16.5 / 4.1
+Scan outputs           16     98.2 / 189.5 (``scan_out[14]``)            183.2 / 121.5 / 83.5
+=====================  =====  =========================================  ======================================================
+
 What was not run
 ----------------
 
