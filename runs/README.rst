@@ -65,6 +65,8 @@ Run    Record                           Stage        WNS ps    TNS ps    Hold WN
 55     release-2.1.rst, release of ECO  sign-off     +9.8      0         +4.3          n/a         0      19,369
 56     release-2.1.rst, release at 7    sign-off     +35.6     0         +4.0          n/a         0      17,273
 57     release-2.1.rst, views at 8      views        +34.6     n/a       +3.2 FF       n/a         n/a    n/a
+58     ready_bound.rst, bench 4 to 8    bench        n/a       n/a       n/a           n/a         n/a    n/a
+59     ready_bound.rst, gate level      bench        n/a       n/a       n/a           n/a         n/a    n/a
 =====  ===============================  ===========  ========  ========  ===========  ==========  =====  ===============
 
 Run 1 times the synthesized netlist with ideal clocks and wires by fan-out,
